@@ -1,0 +1,426 @@
+Wickerel-PTW interface
+======================
+
+Wickerel-PTW translates region virtual addresses for the translation hub. The hub sends a miss on the south edge, the walker looks it up in its region context cache and its two-level walk cache, reads the missing table levels from host memory over an AXI4 read port, and returns the physical address, page size, rights and a fault code with the miss's own tag. Software controls it through an AXI4-Lite register port on the west edge. This note gives everything that is visible at the ports and registers, and is the reference for the testbench and the reference model.
+
+All bit numbers are little-endian, bit 0 is the least significant, and every multi-byte value in host memory is little-endian.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``clk_core``
+     - 1.0 GHz. Walker, host read port, hub ports, BIST controller.
+   * - ``clk_ctrl``
+     - 500 MHz, divided 2:1 from ``clk_core`` and edge-aligned with it at the clock generator. Register port and BIST pins.
+   * - ``rst_core_n``
+     - Active low, synchronous to ``clk_core``. At least 4 ``clk_core`` cycles long.
+   * - ``rst_ctrl_n``
+     - Active low, synchronous to ``clk_ctrl``. At least 2 ``clk_ctrl`` cycles long.
+
+The two clocks are related, so nothing between them is synchronized. Each reset may be asserted alone or together with the other, at any time.
+
+``rst_core_n`` resets the miss intake, the lookup pipeline, all walks and waiters, the host read engine, the response path, the BIST controller and its results, the event counters and the core's copies of the settings. The host read port shares this reset, as ``ARESETn`` does, so the host must end every outstanding read when it sees it. No read is outstanding after a core reset. ``miss_ready`` and ``m_axi_rready`` are low in every cycle in which ``rst_core_n`` is low, so no miss or beat is taken at the edge that resets the logic behind it. ``rsp_valid`` and ``m_axi_arvalid`` are low from the first ``clk_core`` edge at which ``rst_core_n`` is low. The register port keeps working, and ``STATUS.loaded`` reads 0.
+
+After ``rst_core_n`` rises, the init sweep clears every valid bit of the context cache and of both walk-cache levels in 256 cycles. ``miss_ready`` then rises only when the core's settings have been loaded by a LOAD command (see `Commands`_). If software had already loaded settings before the core reset, the control side reissues LOAD by itself, so software does nothing. At power-up ``miss_ready`` stays low until software writes the settings and issues LOAD.
+
+``rst_ctrl_n`` resets the register port, the register values (``CTX_BASE``, ``AXI_ATTR``) and the control side of the command handshake. The walker goes on with its own copies of the settings, so live walks and new misses are translated as before. A command that the core is running when ``rst_ctrl_n`` falls is completed but not acknowledged, and the next command starts only when the core is idle again. While ``rst_ctrl_n`` is low the register port accepts nothing: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in every cycle in which it is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first ``clk_ctrl`` edge at which it is low. ``bist_start`` is ignored. ``bist_done`` and ``bist_fail`` come from the core and keep their values.
+
+A register access offered in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is taken, at the latest one cycle later. A miss offered in the first cycle after ``rst_core_n`` rises waits, because ``miss_ready`` stays low for the init sweep and until the settings are loaded. It is then taken and answered.
+
+Ports
+-----
+
+South edge, in this order from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``miss_valid``, ``miss_ready``
+     - in, out
+     - 1, 1
+     - Miss request handshake (``clk_core``)
+   * - ``miss_data``
+     - in
+     - 96
+     - Miss word, see `Miss word`_
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - Response handshake (``clk_core``)
+   * - ``rsp_data``
+     - out
+     - 96
+     - Response word, see `Response word`_
+   * - ``m_axi_arvalid``, ``m_axi_arready``
+     - out, in
+     - 1, 1
+     - AXI4 read address handshake (``clk_core``)
+   * - ``m_axi_araddr``
+     - out
+     - 64
+     - Line address, 64-byte aligned
+   * - ``m_axi_arid``
+     - out
+     - 6
+     - Read ID
+   * - ``m_axi_arlen``, ``m_axi_arsize``, ``m_axi_arburst``
+     - out
+     - 8, 3, 2
+     - Always 1, 5 and INCR (two beats of 32 bytes)
+   * - ``m_axi_arcache``, ``m_axi_arprot``
+     - out
+     - 4, 3
+     - From ``AXI_ATTR``
+   * - ``m_axi_rvalid``, ``m_axi_rready``
+     - in, out
+     - 1, 1
+     - AXI4 read data handshake
+   * - ``m_axi_rid``, ``m_axi_rdata``, ``m_axi_rresp``, ``m_axi_rlast``
+     - in
+     - 6, 256, 2, 1
+     - Read data
+
+West edge: ``clk_core``, ``clk_ctrl``, ``rst_core_n``, ``rst_ctrl_n`` and the AXI4-Lite slave (``clk_ctrl``): ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``, ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``, ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``.
+
+North edge: ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]`` (shift mode only, both clocks at 10 ns; ``scan_en`` and ``scan_mode`` are 0 in functional use), and ``bist_start`` (in), ``bist_done`` (out), ``bist_fail`` (out) on ``clk_ctrl``.
+
+Every port is registered inside the block. The only paths from an input to an output are the resets to the ready outputs named above, each through one AND gate, so that no port accepts a transfer while the logic behind it is in reset.
+
+Miss word
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 35:0
+     - ``vpn``
+     - Virtual address bits 47:12
+   * - 44:36
+     - ``region``
+     - Region number, 0 to 511
+   * - 56:45
+     - ``tag``
+     - Hub tag, returned unchanged in the response
+   * - 95:57
+     - reserved
+     - Ignored
+
+The walker does not interpret the tag. The hub keeps the tags of its outstanding misses distinct.
+
+Response word
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 39:0
+     - ``ppn``
+     - Physical address bits 51:12. For a 2 MB page, bits 20:12 are the miss's virtual address bits 20:12.
+   * - 40
+     - ``page_2m``
+     - 1 for a 2 MB page, 0 for a 4 KB page
+   * - 42:41
+     - ``rights``
+     - Bit 41 read, bit 42 write: the region's rights ANDed with the leaf entry's
+   * - 45:43
+     - ``fault``
+     - See the table below
+   * - 57:46
+     - ``tag``
+     - The miss's tag
+   * - 95:58
+     - reserved
+     - Zero
+
+On a fault, ``ppn``, ``page_2m`` and ``rights`` are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - OK
+     - Translation found
+   * - 1
+     - REGION_INVALID
+     - The region's context has its valid bit clear
+   * - 2
+     - NOT_PRESENT
+     - A table entry on the walk has its present bit clear
+   * - 3
+     - HOST_ERROR
+     - A read of the walk returned ``RRESP`` other than OKAY, or a line that did not end with ``RLAST`` on its second beat
+   * - 4
+     - RANGE
+     - A three-level region and virtual address bits 47:39 not zero
+
+Responses leave in any order. Every accepted miss gets exactly one response, and the hub matches them by tag. ``rsp_valid`` stays high with ``rsp_data`` unchanged until ``rsp_ready`` is high.
+
+Region tables
+-------------
+
+Each region has a 16-byte context in a table in host memory at ``CTX_BASE + 16 * region``. Only its first eight bytes are read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``valid``
+     - Region is set up
+   * - 1
+     - ``page_2m``
+     - The region maps 2 MB pages; else 4 KB pages
+   * - 2, 3
+     - ``read``, ``write``
+     - Region rights
+   * - 4
+     - ``levels3``
+     - The root is a level-3 table; else a level-4 table
+   * - 51:12
+     - ``root``
+     - Physical address bits 51:12 of the root table
+   * - others
+     - reserved
+     - Ignored
+
+Each table has 512 eight-byte entries and is 4 KB aligned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - ``present``
+     - Entry is valid
+   * - 1, 2
+     - ``read``, ``write``
+     - Rights, used in the leaf entry only
+   * - 51:12
+     - ``address``
+     - Next table, or the page for a leaf (bits 20:12 are ignored in a 2 MB leaf)
+   * - others
+     - reserved
+     - Ignored
+
+A walk of virtual address ``va`` in region ``r`` reads, in order:
+
+1. The context at ``CTX_BASE + 16 * r``, unless cached. If ``valid`` is 0 the fault is REGION_INVALID. If ``levels3`` is 1 and ``va[47:39]`` is not 0, the fault is RANGE.
+2. Level 4 (four-level regions only): ``root + 8 * va[47:39]``, giving the level-3 table.
+3. Level 3: ``table + 8 * va[38:30]``, giving the level-2 table. The upper walk-cache level keeps this pointer, keyed by region and ``va[47:30]``, so steps 2 and 3 are skipped on an upper hit.
+4. Level 2: ``table + 8 * va[29:21]``. In a 2 MB region this is the leaf. In a 4 KB region it gives the level-1 table, which the lower level keeps, keyed by region and ``va[47:21]``.
+5. Level 1 (4 KB regions only): ``table + 8 * va[20:12]``, the leaf.
+
+An entry with ``present`` 0 ends the walk with NOT_PRESENT. Every read is of the whole 64-byte line that holds the entry or context (``ARLEN`` 1, ``ARSIZE`` 5, INCR, ``m_axi_araddr`` = byte address with bits 5:0 cleared and bits 63:52 zero).
+
+What is cached: valid contexts, and present level-3 and level-2 pointers. Invalid contexts, non-present entries, leaf entries and any line with a host error are never cached, so a leaf read always goes to the host. After software changes a context or a non-leaf entry that may be cached, it must run INVALIDATE for that region or FLUSH.
+
+Host read port
+--------------
+
+The read ID is the index of the walk that issues it, so at most ``WALKS`` reads are outstanding and each ID has at most one. ``m_axi_arvalid`` stays high with the request unchanged until ``m_axi_arready``. ``m_axi_rready`` is high whenever ``rst_core_n`` is high: the block never stalls R. Beats of different IDs may interleave. A line is complete at the beat with ``RLAST`` set. It is good when it had exactly two beats, both with ``RRESP`` OKAY. A beat for an ID with no read outstanding is dropped and counted in ``STRAY_BEATS``.
+
+Walk sharing and ordering
+-------------------------
+
+Misses can meet on one walk, one cache set or one host line. The outcomes are fixed as follows.
+
+* Joins. A miss that needs host reads above the leaf shares the walk already doing them. A miss joins a live walk of its region when the walk is fetching the region's context, or when the walk reads the upper levels for the same 1 GB span (2 MB regions, key region and ``va[47:30]``) or for the same 2 MB span (4 KB regions, key region and ``va[47:21]``). Misses still in the lookup pipeline count as walks for this. A miss that hits both cache levels, or hits the upper level of a 2 MB region, never joins. So a burst of misses to one cold span issues one read of each level above the leaf, and each miss issues its own leaf read.
+* A joined miss is answered from its own leaf read, after its walk has filled the cache. If the walk ends with a fault before it fills, each joined miss is walked again on its own.
+* Fills. A walk that reads a level-3 or level-2 pointer writes it into the cache. Two walks that fill the same key leave it in one way, and a later lookup hits it once.
+* Responses are returned in any order. Two misses with the same region and page give the same translation.
+* Capacity. A miss is accepted only when a walk entry and a waiter slot are free for it, so ``miss_ready`` can fall under load. Joined misses that are ready to run again go ahead of new misses. No miss waits on another miss forever.
+* FLUSH, INVALIDATE and BIST stop intake (``miss_ready`` low), then wait until the block is idle: no miss in the intake or the lookup pipeline, no walk, no waiter, no read outstanding and no response waiting. Every miss accepted before that point is answered. Walks that end while a FLUSH or INVALIDATE waits do not fill the cache. Only then does the command clear or test the memories. Misses accepted after the command ends see none of the cleared entries.
+* A miss accepted before a FLUSH or INVALIDATE may be translated with entries cached before it. A miss accepted after the command reports done is translated only from host memory and entries read after the command.
+
+Performance
+-----------
+
+* One miss can be accepted in every cycle.
+* A miss whose context and both cache levels hit, with no other traffic, has ``m_axi_arvalid`` high for its leaf read at the 5th ``clk_core`` edge after the edge that accepted it. The requirement is 7.
+* With the 192-cycle host latency of the testbench and misses that hit both levels, the block issues at least 250 leaf reads per 1,000 cycles.
+
+Registers
+---------
+
+The register port is an AXI4-Lite slave with 32-bit data and 12-bit addresses. It takes one write and one read at a time, honours the byte strobes, and always answers OKAY. Unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0000_01nn
+     - [7:0] ``WALKS``, [15:8] version (1)
+   * - 0x008
+     - ``CMD``
+     - WO
+     - 
+     - [2:0] op: 1 LOAD, 2 FLUSH, 3 INVALIDATE, 4 BIST; [24:16] region for INVALIDATE
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - [0] ``cmd_busy``, [1] ``loaded``, [2] ``intake_open``, [3] ``bist_running``, [4] ``bist_done``, [5] ``bist_fail``, [8] ``cmd_overrun`` (W1C)
+   * - 0x010
+     - ``CTX_BASE_LO``
+     - RW
+     - 0
+     - [31:4] context table base bits 31:4 (bits 3:0 read 0)
+   * - 0x014
+     - ``CTX_BASE_HI``
+     - RW
+     - 0
+     - [19:0] context table base bits 51:32
+   * - 0x018
+     - ``AXI_ATTR``
+     - RW
+     - 0x0000_0003
+     - [3:0] ``ARCACHE``, [6:4] ``ARPROT``
+   * - 0x020
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - [0] running, [1] done, [2] fail
+   * - 0x024
+     - ``BIST_FAIL_MAP``
+     - RO
+     - 0
+     - [21:0] one bit per macro, by BIST index
+   * - 0x028
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - [15:0] ``clk_core`` cycles of the last run, from the core taking the command to done
+   * - 0x040 + 4i
+     - ``BIST_SIG[i]``
+     - RO
+     - 0
+     - Signature of macro i, i = 0 to 21
+   * - 0x100
+     - ``MISSES``
+     - RO
+     - 0
+     - Misses accepted
+   * - 0x104
+     - ``RESPONSES``
+     - RO
+     - 0
+     - Responses sent
+   * - 0x108
+     - ``JOINS``
+     - RO
+     - 0
+     - Misses that joined a walk
+   * - 0x10C
+     - ``HOST_READS``
+     - RO
+     - 0
+     - Reads issued on AR
+   * - 0x110
+     - ``FAULTS``
+     - RO
+     - 0
+     - Responses with a fault
+   * - 0x114
+     - ``STRAY_BEATS``
+     - RO
+     - 0
+     - R beats dropped for an ID with no read outstanding
+
+The counters are 32 bits, wrap, and are reset by ``rst_core_n``. ``BIST_*`` and the counters live in the core: ``rst_ctrl_n`` alone leaves them. ``STATUS.loaded`` is 1 while the core holds settings loaded since its last reset. ``STATUS.intake_open`` is 1 while the core may raise ``miss_ready`` (loaded, not in reset, no sweep and no command running).
+
+Commands
+--------
+
+A write to ``CMD`` starts a command when ``STATUS.cmd_busy`` is 0. A write while it is 1 is ignored and sets ``STATUS.cmd_overrun``. ``cmd_busy`` rises with the write and falls when the core has finished the command. A rising edge on ``bist_start`` (sampled on ``clk_ctrl``) is the same as writing BIST to ``CMD``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Op
+     - Command
+     - Effect
+   * - 1
+     - LOAD
+     - Copies ``CTX_BASE`` and ``AXI_ATTR`` into the core and sets ``loaded``. It does not wait for idle: misses accepted after it ends use the new values, and the plan is to load once before traffic.
+   * - 2
+     - FLUSH
+     - Quiesces (see above), then clears every context and walk-cache entry (256 cycles).
+   * - 3
+     - INVALIDATE
+     - Quiesces, then clears the context of the region and every walk-cache entry of that region (512 cycles).
+   * - 4
+     - BIST
+     - Quiesces, runs the memory test, clears the walk and waiter state, then runs the init sweep. ``miss_ready`` stays low throughout.
+
+Inside the block, the command crosses to the core by a level request and an acknowledge. The control side raises a request only when the core's busy and acknowledge are both low. The core acknowledges only a request that stayed high for the whole command. A control reset during a command therefore loses that command but never completes a later one early.
+
+Memory test
+-----------
+
+The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid background and once with a checkerboard. For background ``D0`` and its inverse ``D1``, the elements are: ascending write ``D0``; ascending read ``D0``, write ``D1``; ascending read ``D1``, write ``D0``; descending read ``D0``, write ``D1``; descending read ``D1``, write ``D0``; ascending read ``D0``. Each read and each write takes one cycle. All macros step through addresses 0 to 255 together, and a macro with fewer words takes part only at its own addresses. The solid background ``D0`` is all zeros. The checkerboard ``D0`` has bit ``b`` of the word at address ``a`` equal to ``b[0] XOR a[0]``. The march takes 5,120 cycles. A run started on an idle block, with the sweep after it, takes under 5,500 cycles. On a busy block the quiesce before the march adds the time to finish the live walks: about 1,300 cycles for a cold four-level walk with waiters at the testbench's host latency, against the 20,000 allowed for the whole run.
+
+Each macro has a fail bit, set by any read that differs from the expected word, and a 32-bit signature. The signature starts at 0 and takes every read word of the run in order. A word of ``n`` 32-bit slices enters as ``n`` symbols in the read's cycle, highest slice first: for ``s`` from ``n - 1`` down to 0, ``sig = {sig[30:0], 0} XOR (sig[31] ? 0x0040_0007 : 0) XOR word[32s+31:32s]``. This is a one-stage multiple-input signature register over GF(2^32) with the primitive polynomial x^32 + x^22 + x^2 + x + 1, as in "On the Use of an Algebraic Signature Analyzer for Mixed-Signal Systems Testing", section 2, and its aliasing is about 2^-32. Entering the slices one by one, rather than XORing them first, keeps the equal slices of the test words from cancelling, so a good wide macro does not share its signature with one that reads all zeros.
+
+``bist_done`` rises when a run ends and stays high until the next run starts. ``bist_fail`` is the OR of the fail bits and is valid while ``bist_done`` is high. Both are 0 after ``rst_core_n``.
+
+BIST index of each macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Macro
+     - Words x bits
+   * - 0
+     - Walk table
+     - 64 x 64
+   * - 1
+     - Waiter list
+     - 128 x 64
+   * - 2, 3
+     - Region context, banks 0 and 1
+     - 256 x 128
+   * - 4 to 7
+     - Upper walk cache tags, ways 0 to 3
+     - 256 x 32
+   * - 8 to 11
+     - Upper walk cache data, ways 0 to 3
+     - 256 x 64
+   * - 12 to 15
+     - Lower walk cache tags, ways 0 to 3
+     - 256 x 32
+   * - 16 to 19
+     - Lower walk cache data, ways 0 to 3
+     - 256 x 64
+   * - 20, 21
+     - Completion buffer, beats 0 and 1
+     - 64 x 256

@@ -1,0 +1,602 @@
+Wickerel-PTW implementation plan
+================================
+
+Wickerel-PTW is the page walker and two-level walk cache of the NIC. It takes the misses of the translation hub, looks each one up in a region context cache and in an upper and a lower walk-cache level, reads the missing table levels from host memory over AXI4, and returns the translation to the hub. It is one flat ASAP7 block of about 50,000 instances with 22 SRAM macros, scan and a memory BIST, timed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). What is visible at its ports and registers is specified in *Wickerel-PTW interface*, and this note covers how the block is built.
+
+Design and units
+----------------
+
+The top module ``ptw`` holds three parts. ``ptw_core`` and ``ptw_bist_ctrl`` run on ``clk_core`` under ``rst_core_n``, and ``ptw_regs`` runs on ``clk_ctrl`` under ``rst_ctrl_n``. Each macro sits in a wrapper that also holds its BIST collar, and each clock gate sits in ``ptw_clock_gate``. The only parameter is ``WALKS``, the number of concurrent walks, which is set between 56 and 64 (see `Throughput`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+     - Macros
+   * - Miss intake
+     - ``ptw_intake``
+     - core
+     - Boundary register and skid entry on the miss port, admission credits, choice of the lookup slot
+     - 0
+   * - Lookup pipeline
+     - ``ptw_lookup``
+     - core
+     - Reads the context and both walk-cache levels in parallel, compares tags, decides the next action at E4
+     - 18
+   * - Walk table
+     - ``ptw_walk_table``
+     - core
+     - Walk state and match fields in flops, merge comparators, waiter lists, replay queue
+     - 2
+   * - Walk engine
+     - ``ptw_walk_engine``
+     - core
+     - Steps each walk level by level, queues the cache fills, releases waiters
+     - 0
+   * - Host read engine
+     - ``ptw_host_read``
+     - core
+     - AR issue, R capture by ID, completion buffer and its read-back
+     - 2
+   * - Response formatter
+     - ``ptw_rsp_format``
+     - core
+     - Physical address, page size, rights, fault code and tag, response queue
+     - 0
+   * - Core command unit
+     - ``ptw_core_cmd``
+     - core
+     - Core side of the command handshake, settings copies, quiesce, clears, init sweep, counters
+     - 0
+   * - Control registers
+     - ``ptw_regs``
+     - ctrl
+     - AXI4-Lite slave, registers, control side of the handshake, automatic LOAD, ``bist_start`` edge
+     - 0
+   * - BIST controller
+     - ``ptw_bist_ctrl``
+     - core
+     - March C- sequencer broadcasting one command word to every collar
+     - 0
+   * - Macro wrappers
+     - ``ptw_sram_sp``, ``ptw_regfile_tp``
+     - core
+     - Macro, input mux of the collar, read compare and signature register (``ptw_misr``)
+     - 22
+
+A miss enters through the intake and is looked up in all 18 lookup macros at once. At E4 the pipeline either sends it to its leaf read, starts a walk at the first level it lacks, joins it to a live walk, or answers it with a fault. The walk engine then steps the walk one host read at a time and queues a fill for every context and pointer it may cache. A walk's index is also its AXI ID and its completion-buffer slot, so no separate ID allocator is needed. When the leaf arrives the formatter builds the response and the walk entry is freed.
+
+Lookup pipeline
+---------------
+
+The pipeline takes one lookup per cycle. Edge E0 is the edge at which the miss is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Registered at this edge
+   * - E0
+     - Miss fields in the intake register, straight from the pins. In the following cycle the slot source is chosen, the walk-cache index is folded from the region and address bits, and the index is driven through the collar muxes to the macro address pins.
+   * - E1
+     - Address latched by all 18 lookup macros. Match vectors of the miss against every live walk and against the misses in E1 to E3.
+   * - E2
+     - Raw read data of each macro, captured in a register beside the macro with no logic in between.
+   * - E3
+     - Tag compare of 4 ways in each level, data of the hit way, decoded context, combined rights.
+   * - E4
+     - Next action (leaf read, upper read, context read, fault or join). Walk entry allocated or waiter slot taken.
+   * - E5
+     - AR request in the AR output register (``m_axi_arvalid``). Append of a joined miss written to both register files.
+
+Each cycle the E0 to E1 slot goes to one source, in this order: a fill (tag read or write), a replayed waiter, a new miss. A new miss that loses the slot stays in the intake register, and ``miss_ready`` falls so that the skid entry catches the one miss that may follow.
+
+Each merge comparator gives three matches of the miss against one walk: region, region with VA[47:30] (1 GB span), and region with VA[47:21] (2 MB span). Bypass comparators do the same against the misses in E1 to E3, which have no walk entry yet, and their matches are moved to the walk that such a miss allocates at E4. The vectors are carried unchanged to E4, where the join is decided together with the miss's own lookup result.
+
+AR requests from E4 have priority at the issue port of the host read engine. A next-level read from the walk engine waits when it meets one, and a request is held per walk while ``m_axi_arready`` is low, so the pipeline does not stall on AR.
+
+Walks and walk sharing
+----------------------
+
+Walk entries
+~~~~~~~~~~~~
+
+A walk entry is allocated at E4 for each miss that does not join. Its valid and joinable bits, level, page size and 36 match bits (region and VA[47:21]) are in flops. The miss's address, hub tag and the head of the waiter list are in the walk-table register file. Levels are read as whole 64-byte lines (ARLEN 1, ARSIZE 5, INCR), and the walk engine picks the eight-byte entry when it reads the line back from the completion buffer (address bit 5 selects the beat and bits 4:3 the entry).
+
+The upper level keeps the level-2 table pointer of a 1 GB span and the lower level keeps the level-1 table pointer of a 2 MB span in a 4 KB region. In a 2 MB region the level-2 entry is the leaf, so an upper hit goes straight to the leaf read. The region context cache holds one word per region (512 regions in two banks split by region bit 0), so a context fill needs no way choice.
+
+The host read port never stalls R. ``m_axi_rready`` is high whenever ``rst_core_n`` is high, and each ID owns one completion slot. A beat for an ID with no read outstanding is dropped and counted. The beat count of an ID restarts at RLAST.
+
+Joins
+~~~~~
+
+* A miss that hits both levels, or hits the upper level of a 2 MB region, does not join.
+* A walk can be joined from the E4 at which it chose a host read until its leaf data arrives or it ends with a fault.
+* A walk fetching its region's context is joined on the region match. Otherwise its page size, known by then, picks the 1 GB match (2 MB regions) or the 2 MB match (4 KB regions).
+* A joined miss is pushed at the head of the walk's waiter list. The append is one write of the waiter word to the waiter list and one masked write of the new head to the walk table, both at E5.
+* The head of an append still in flight is forwarded to the next join or release of the same walk.
+
+Release and replay
+~~~~~~~~~~~~~~~~~~
+
+A walk stops being joinable when its leaf data arrives or it faults. Three cycles later, when any join decided at E4 has landed, the head of its waiter list moves to the replay queue and the walk entry is freed. The replay queue holds list heads and needs at most one entry per waiter slot (128 of 7 bits). A replayed waiter reads its word from the waiter list one cycle ahead, takes the E0 slot ahead of new misses, and is looked up again. After a normal walk it hits both levels and issues its own leaf read. After a fault it walks again on its own, and it may join another replayed waiter's walk.
+
+Admission credits
+~~~~~~~~~~~~~~~~~
+
+The intake counts free walk entries and free waiter slots, less the reservations of the misses already in the pipeline. A new miss is admitted only when both counts are above zero, and it reserves one of each. At E4 it uses one of the two and returns the other. A replayed waiter gives up its waiter slot and takes a fresh reservation in its place, so it needs only a free walk entry. A released walk frees its entry at once and replays take freed entries first, so a replayed waiter waits at most for the live walks to drain. Fills are never held back by misses or replays.
+
+Fills
+~~~~~
+
+A walk-cache fill takes two slots of the single-port macros. Its tag read runs down the pipeline like a lookup. At E3 it picks the way that already holds the key, else an invalid way, else the replacement way, and the write takes a second slot that the intake reserves. A fill's tag read waits while an earlier fill to the same set and level lies between its read and its write, so each fill sees the ones before it. A context fill is one write. The walk engine takes a completion only when the fill queue has room, and the queue is drained at the top slot priority.
+
+Commands and quiesce
+~~~~~~~~~~~~~~~~~~~~
+
+LOAD copies the settings into the core and does not wait. FLUSH, INVALIDATE and BIST close the intake and wait for one idle condition, described under `Decisions from the protocol models and the second review`_. Walks that end while a FLUSH or INVALIDATE waits do not fill. FLUSH then clears every valid bit in 256 cycles, and INVALIDATE reads and rewrites each of the 256 sets in two slots, 512 cycles. BIST runs the march, resets the walk state, the waiter-list pointers, the replay queue and the completion state, and ends with the init sweep.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Size (um)
+     - BIST index
+     - Draw each (mW, estimate)
+   * - Walk table (two-port)
+     - 1
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 0
+     - 1.2
+   * - Waiter list (two-port)
+     - 1
+     - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 1
+     - 1.2
+   * - Region context, banks 0 and 1
+     - 2
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 2, 3
+     - 2.5
+   * - Upper walk-cache tags, ways 0 to 3
+     - 4
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 4 to 7
+     - 1.2
+   * - Upper walk-cache data, ways 0 to 3
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 8 to 11
+     - 2.5
+   * - Lower walk-cache tags, ways 0 to 3
+     - 4
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - 12 to 15
+     - 1.2
+   * - Lower walk-cache data, ways 0 to 3
+     - 4
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 16 to 19
+     - 2.5
+   * - Completion buffer, beats 0 and 1
+     - 2
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 20, 21
+     - 2.5
+
+The wrapper instances are ``u_walk_ram``, ``u_waiter_ram``, ``u_ctx_ram_0`` and ``_1``, ``u_upper_tag_ram_0`` to ``_3``, ``u_upper_data_ram_0`` to ``_3``, ``u_lower_tag_ram_0`` to ``_3``, ``u_lower_data_ram_0`` to ``_3``, ``u_cbuf_ram_0`` and ``_1``, with the macro as ``u_macro`` inside each. The flow finds them by these names.
+
+The kit's macro views are typical-only. We derate them by 10%, and every figure that rests on them is an estimate. The kit has no usable simulation model for the two register files and the 64x256 macro, so the project models them with the pin names of their LEF. All macro pins are on the west edge on M4 and M1 to M4 are blocked over the macros, so a macro is placed R0 or MY.
+
+The collar adds one mux level on each macro input, selected by a registered BIST-active bit, and its BIST inputs come from flops beside the macro. Read data goes from the macro straight to the functional capture register, and the compare and signature register tap the same nets in parallel. A script checks both rules on the final netlist.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+``clk_core`` runs at 1.0 GHz. ``clk_ctrl`` runs at 500 MHz and is divided 2:1 from it and edge-aligned at the clock generator. Every path between the two is timed from one edge to the next, at 1 ns, with no multicycle path. Every core output read by ``ptw_regs`` comes from a flop, and the two trees are balanced to the same insertion delay. The register port and the BIST pins are registered on ``clk_ctrl`` at the boundary.
+
+Clock gates use the kit's ICG behind ``ptw_clock_gate``, with the test enable tied to ``scan_mode``. Their first use is the collar registers, which are idle outside a BIST run. No macro clock pin is gated.
+
+Resets
+~~~~~~
+
+Both resets are active low and synchronous to their own clock. Every flop with a reset is cleared at the first edge of its clock that samples the reset low. Registers without a reset hold only data qualified by a valid bit that is cleared. One edge therefore clears the logic itself, and the minimum length is set by the logic outside that must sample the cleared state while the reset is still low.
+
+.. list-table:: ``rst_core_n``
+   :header-rows: 1
+
+   * - What must see it
+     - Samples on
+     - Need
+     - Cycles of ``clk_core``
+   * - Core logic
+     - every ``clk_core`` edge
+     - Cleared at the first edge
+     - 1
+   * - Hub and host
+     - every ``clk_core`` edge
+     - The host takes the signal as ARESETn and ends its own reads on it. Both see the cleared ``miss_ready``, ``rsp_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` at the second edge.
+     - 2
+   * - Control side
+     - every ``clk_ctrl`` edge
+     - ``loaded``, ``cmd_busy`` and ``cmd_ack`` must be sampled cleared so that ``STATUS.loaded`` reads 0 during the reset. When the first edge of the reset is also a ``clk_ctrl`` edge, it samples the old values and the next ``clk_ctrl`` edge is the third core edge.
+     - 3
+   * - Specified minimum
+     -
+     - Rounded up to two whole ``clk_ctrl`` cycles, which hold two ``clk_ctrl`` edges in either phase
+     - 4
+
+.. list-table:: ``rst_ctrl_n``
+   :header-rows: 1
+
+   * - What must see it
+     - Samples on
+     - Need
+     - Cycles of ``clk_ctrl``
+   * - Control logic
+     - every ``clk_ctrl`` edge
+     - Cleared at the first edge
+     - 1
+   * - Register-port master and core
+     - ``clk_ctrl`` edges and ``clk_core`` edges
+     - The master sees the ready and valid outputs low at the second edge. The core sees ``cmd_req`` low before the reset ends, so a running command finishes without an acknowledge.
+     - 2
+   * - Specified minimum
+     -
+     -
+     - 2
+
+Both minimums are 4 ns. After ``rst_core_n`` the init sweep clears the valid bits of all 18 lookup macros in 256 cycles with ``miss_ready`` low, and the intake opens only once LOAD has run (see `Decisions from the protocol models and the second review`_). ``rst_ctrl_n`` alone leaves the core's settings copies, so live walks are not affected.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - ``clk_core``
+     - ``clk_ctrl``
+     - Timed
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 ns
+     - 2.0 ns
+     - Functional paths and all functional ports
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - Scan chains and the scan ports
+   * - ``bist``
+     - 0
+     - 0
+     - 1.0 ns
+     - 2.0 ns
+     - As ``func``, with the BIST paths through the collars
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long side south, where it abuts the hub. We start at 54% utilization, counting cells and macros over the core area. Its size is derived under `Area and outline`_, and the placed floorplan is checked at the frozen outline before RTL freeze.
+
+Macro placement follows the data flow:
+
+* The sixteen walk-cache macros form one row along the north edge, the upper level in the west half and the lower level in the east half. Each way's tag and data macro face each other across a shared pin channel, one placed MY and the other R0. Their capture registers are placed in the band just south of the row. The row holds 200.6 um of macro width, which leaves about 77 um of a 278 um core for eight channels and both ends.
+* The two completion-buffer macros stand side by side in the south-east corner, next to the R pins, facing a channel that opens to the south. At 46.8 um tall they leave about 50 um between them and the row.
+* The two context macros face each other across a channel in the west-centre, under the row and set in from the west edge. They fill 84 of the 97 um under the row, so the lookup logic is placed beside them rather than below.
+* The walk-table and waiter-list register files are in the centre, beside the walk engine.
+* The logic fills the southern band and the spaces between the macro groups, with the lookup pipeline to the west and the host read engine to the east, near the R pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+     - Layers
+     - Placement
+   * - South
+     - ``miss_*``, ``rsp_*``, ``m_axi_ar*``, ``m_axi_r*``
+     - 555
+     - M5 and M7, alternating
+     - Middle half of the edge, in the hub's order from west to east, bit 0 first
+   * - West
+     - Clocks, resets, ``s_axil_*``
+     - 110
+     - M4 and M6
+     - Clock pins level with the trunks, near the middle of the edge
+   * - North
+     - ``scan_*``, ``bist_*``
+     - 37
+     - M5 and M7
+     - Over the pin channels of the macro row
+   * - East
+     - none
+     - 0
+     -
+     -
+
+The 555 south pins share 139 um (half of a 278 um edge), an average of 0.25 um per pin, or 0.50 um per pin on each layer against a track pitch of 0.048 um (M5) and 0.064 um (M7).
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1
+     - Standard-cell rails
+   * - M5
+     - Vertical straps, also over each macro to its M4 supply pins
+   * - M6
+     - Horizontal straps
+   * - M8, M9
+     - Mesh
+   * - M9
+     - Block supply pins
+
+Signals route on M1 to M7, and M8 and M9 carry only power.
+
+The clock trunks enter from the west edge and run to the centre of the logic, and the tree builder takes over from there. Each macro clock pin gets its own clock buffer beside the pin and is balanced with the capture registers on the register tree, not on a separate macro tree.
+
+Sizes and margins
+-----------------
+
+Macro area
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area each (um2)
+     - Area (um2)
+   * - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.0
+     - 234.08
+     - 234.08
+   * - fakeregfile_128x64
+     - 1
+     - 8.36 x 33.6
+     - 280.90
+     - 280.90
+   * - fakeram_256x128
+     - 2
+     - 16.72 x 84.0
+     - 1,404.48
+     - 2,808.96
+   * - fakeram7_256x32
+     - 8
+     - 8.36 x 42.0
+     - 351.12
+     - 2,808.96
+   * - fakeram_256x64
+     - 8
+     - 16.72 x 42.0
+     - 702.24
+     - 5,617.92
+   * - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - 1,556.10
+     - 3,112.20
+   * - Total
+     - 22
+     -
+     -
+     - 14,863.02
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+With the planning estimate of about 6,000 um2 of cells, the core area at 54% is (6,000 + 14,863) / 0.54 = 38,635 um2. A 2:1 outline of that area is sqrt(2 x 38,635) = 278.0 um wide and 139.0 um tall. The outline will be set from the first synthesized cell area by the same arithmetic and frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Macro area
+     - 14,863 um2
+     - `Macro area`_
+   * - Cell area, planning estimate
+     - about 6,000 um2
+     - *Wickerel-PTW architecture plan*, Floorplan
+   * - Cell area
+     - from the first synthesis: not yet measured
+     - First synthesis run
+   * - Core area at 54%
+     - 38,635 um2
+     - (6,000 + 14,863) / 0.54
+   * - Core outline
+     - 278 x 139 um
+     - 2:1
+   * - Macro share of the core
+     - 38.5%
+     - 14,863 / 38,635
+   * - Cell density outside the macros
+     - 25%
+     - 6,000 / (38,635 - 14,863)
+
+The instance count is about 50,000. The first synthesis counts cells, and ``WALKS`` is then set within 56 to 64 to come nearest that count. One walk costs about 150 cells, so the whole range moves the count by 1,200 cells, 2.4%. If the count is still far off, the estimate is corrected, and no logic is added or removed to meet it.
+
+Throughput
+~~~~~~~~~~
+
+A miss that hits both levels holds its walk entry for about 203 cycles: 5 from acceptance to AR, 192 of host latency in the testbench, and about 6 to capture the line, read it back and send the response. With all walks busy the leaf-read rate is 1000 x ``WALKS`` / 203 per 1,000 cycles, against a requirement of 250.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALKS``
+     - Leaf reads per 1,000 cycles
+     - Against 250
+   * - 48
+     - 236
+     - Short by 14
+   * - 51
+     - 251
+     - Least that meets it
+   * - 56
+     - 276
+     - Floor, 10% margin
+   * - 64
+     - 315
+     - 26% margin
+
+The 192 cycles alone would give 250 at 48 walks, and the 11 cycles around the host latency are what make 48 fall short. We keep 56 as the floor so that a few cycles of read-back queueing or an occasional extra host read do not take the rate below 250. The workload run of the testbench measures it as ``leaf_reads_per_kcycle``.
+
+Double-hit latency
+~~~~~~~~~~~~~~~~~~
+
+A miss that hits its context and both levels is accepted at E0 and has its leaf AR in the AR output register at E5, 5 edges later, against the required 7. The two spare edges are kept as margin and are not spent on BIST or test logic. The testbench reports the worst uncontended case as ``double_hit_cycles``.
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cost (estimate)
+     - Available
+   * - Far macro read, E1 to E2
+     - 218 ps access, 240 ps with the 10% derate, up to 40 um of wire, capture setup
+     - 970 ps (1 ns less 30 ps uncertainty)
+   * - Merge compare, E0 to E1
+     - Up to 64 comparators of 36 bits and three bypass comparators, about 650 ps at SS
+     - 970 ps
+
+BIST length
+~~~~~~~~~~~
+
+March C- has ten operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0). All 22 macros step through 256 addresses together, once for each of two backgrounds, so the march takes 2 x 10 x 256 = 5,120 cycles. The init sweep adds 256, for 5,376.
+
+``BIST_CYCLES`` also counts the quiesce, which waits for the live walks and their waiters. The longest ordinary case is a cold walk in a four-level region with 4 KB pages (context, then levels 4 to 1) followed by the leaf reads of its waiters, six host reads in a row or about 6 x 203 = 1,218 cycles at the testbench's host latency. The worst run is therefore near 6,600 cycles against the 20,000 allowed, and from an idle block it is near 5,400. The testbench reports ``bist_cycles``.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan insertion builds 16 chains, stitched by placement, whose lengths must agree within 3%. With N scan flops each chain holds N/16 flops, and the longest may exceed the shortest by at most 0.03 x N/16. N is not yet measured. A chain may cross between the ``clk_core`` and ``clk_ctrl`` flops through a lockup latch. One load takes N/16 x 10 ns at the 100 MHz shift clock.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis uses LVT cells, and SLVT cells are brought in only where timing repair needs them. SLVT cells may be at most 28% of all cells, counted by instance after repair. The share is not yet measured.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of 0.63 V, 18.9 mV, on each rail. The block is one level of hierarchy, so the whole 3% is its own, measured from the M9 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Count
+     - Draw each (mW)
+     - Draw (mW)
+   * - 256x64, 256x128 and 64x256
+     - 12
+     - 2.5
+     - 30.0
+   * - 256x32 and the two register files
+     - 10
+     - 1.2
+     - 12.0
+   * - Total
+     - 22
+     -
+     - 42.0
+
+The macros draw 42.0 mW, 66.7 mA at 0.63 V, with 4.0 mA through each of the larger macros and 1.9 mA through each of the smaller. The logic and clock power come from the activity of the workload run and are not yet measured.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays are the specification's locked limits. Every clock has 30 ps of setup and 8 ps of hold uncertainty, and 5% OCV is applied. Setup is closed at SS in all three modes, and hold at SS and FF. The minimum external delay of every port is 0 ps. Ports are driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. The last column is the clock period less the external delay and the setup uncertainty, left for the path inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Left inside, in / out (ps)
+   * - ``miss_*``
+     - func, bist
+     - ``clk_core``
+     - 400
+     - 450
+     - 570 / 520
+   * - ``rsp_*``
+     - func, bist
+     - ``clk_core``
+     - 400
+     - 450
+     - 570 / 520
+   * - ``m_axi_ar*``
+     - func, bist
+     - ``clk_core``
+     - 550
+     - 500
+     - 420 / 470
+   * - ``m_axi_r*``
+     - func, bist
+     - ``clk_core``
+     - 550
+     - 500
+     - 420 / 470
+   * - ``s_axil_*``
+     - func, bist
+     - ``clk_ctrl``
+     - 1,000
+     - 1,000
+     - 970 / 970
+   * - ``scan_*``
+     - shift
+     - 10 ns
+     - 4,000
+     - 4,000
+     - 5,970 / 5,970
+
+The budgets follow the direction a signal travels, so ``rsp_ready`` and ``m_axi_arready`` get the input delays and ``miss_ready`` and ``m_axi_rready`` the output delays of their groups. The BIST pins are not in the locked limits, and we constrain them like the register port, at 1.0 ns on ``clk_ctrl``.
+
+Decisions from the protocol models and the second review
+--------------------------------------------------------
+
+The walk, join, fill and command rules were model-checked before the walk table's RTL was written. The four rules below were settled from the results and reviewed again. What the models found is in *Protocol model findings*.
+
+1. After a core reset, ``miss_ready`` stays low until LOAD has reloaded the core's settings. When settings had been programmed, the control side issues that LOAD by itself once it sees ``loaded`` low with the handshake idle. A control reset clears that record, and then software must load again.
+2. At release the head of the walk's waiter list moves to the replay queue and the walk entry is freed. A new miss is admitted only with a walk entry and a waiter slot reserved for it. Replays go ahead of new misses, and fills are never blocked.
+3. BIST, FLUSH and INVALIDATE share one idle condition: no miss in the intake or the lookup pipeline, no walk, no waiter, an empty replay queue, no fill waiting, no host read outstanding and no response waiting.
+4. Every miss and response carries the hub's 12-bit tag, and responses leave in any order. A waiter word holds VA[47:12], the region, the tag and a 7-bit link to the next waiter (36 + 9 + 12 + 7 = 64 bits).
