@@ -171,7 +171,7 @@ On a fault, ``ppn``, ``page_2m`` and ``rights`` are zero.
      - RANGE
      - A three-level region and virtual address bits 47:39 not zero
 
-Responses leave in any order. Every accepted miss gets exactly one response, and the hub matches them by tag. ``rsp_valid`` stays high with ``rsp_data`` unchanged until ``rsp_ready`` is high.
+Responses leave in any order. Every accepted miss gets exactly one response, and the hub matches them by tag. The one exception is ``rst_core_n``: it discards every accepted miss without a response, so the hub drops its outstanding tags when it resets the walker. ``rsp_valid`` stays high with ``rsp_data`` unchanged until ``rsp_ready`` is high.
 
 Region tables
 -------------
@@ -251,7 +251,7 @@ Misses can meet on one walk, one cache set or one host line. The outcomes are fi
 * Fills. A walk that reads a level-3 or level-2 pointer writes it into the cache. Two walks that fill the same key leave it in one way, and a later lookup hits it once.
 * Responses are returned in any order. Two misses with the same region and page give the same translation.
 * Capacity. A miss is accepted only when a walk entry and a waiter slot are free for it, so ``miss_ready`` can fall under load. Joined misses that are ready to run again go ahead of new misses. No miss waits on another miss forever.
-* FLUSH, INVALIDATE and BIST stop intake (``miss_ready`` low), then wait until the block is idle: no miss in the intake or the lookup pipeline, no walk, no waiter, no read outstanding and no response waiting. Every miss accepted before that point is answered. Walks that end while a FLUSH or INVALIDATE waits do not fill the cache. Only then does the command clear or test the memories. Misses accepted after the command ends see none of the cleared entries.
+* FLUSH, INVALIDATE and BIST stop intake (``miss_ready`` low), then wait until the block is idle: no miss in the intake or the lookup pipeline, no walk, no waiter, no fill queued or between its tag read and its write, no read outstanding and no response waiting. Every miss accepted before that point is answered. Walks that end while a FLUSH or INVALIDATE waits do not fill the cache. Only then does the command clear or test the memories. Misses accepted after the command ends see none of the cleared entries.
 * A miss accepted before a FLUSH or INVALIDATE may be translated with entries cached before it. A miss accepted after the command reports done is translated only from host memory and entries read after the command.
 
 Performance
@@ -381,7 +381,7 @@ A write to ``CMD`` starts a command when ``STATUS.cmd_busy`` is 0. A write while
      - BIST
      - Quiesces, runs the memory test, clears the walk and waiter state, then runs the init sweep. ``miss_ready`` stays low throughout.
 
-Inside the block, the command crosses to the core by a level request and an acknowledge. The control side raises a request only when the core's busy and acknowledge are both low. The core acknowledges only a request that stayed high for the whole command. A control reset during a command therefore loses that command but never completes a later one early.
+Inside the block, the command crosses to the core by a level request and an acknowledge. The control side raises a request only when the core's busy and acknowledge are both low. The core acknowledges only a request that stayed high for the whole command. A control reset during a command therefore loses that command but never completes a later one early. A core reset during a command ends it, and the core runs it again after its reset and sweep if the request is still high. That is harmless for every command.
 
 Memory test
 -----------
