@@ -16,52 +16,52 @@ The plan was reviewed before design work began, by reviewers who had no part in 
      - Two misses to one warm 2 MB span on consecutive cycles. The second joined the first at E2, before the first's double hit was known, and its leaf AR came out about 12 cycles after acceptance.
      - high
      - Match vectors are carried to E4 and the join is decided there with the miss's own result. A double hit never joins, and a walk is joinable only once it has chosen a host read.
-     - ``+test=double_hit_burst``
+     - ``+test=latency``
    * - O2
      - Three misses to one cold span on consecutive cycles. Each join read the walk's list pointer and wrote it a cycle later, so the third overwrote the second and one miss was never answered.
      - high
      - Waiters are pushed at the list head in one write per register file, the head of an append in flight is forwarded, and a walk releases three cycles after it stops being joinable.
-     - ``+test=join_burst``
+     - ``+test=joins``
    * - O3
      - After a flush, two walks with different keys in one set both chose invalid way 0 from their own lookups, and the second fill overwrote the first. Two walks of one key could leave two tag hits.
      - medium
      - A fill reads the set's tags in one slot and writes in a second: the way holding the key, else an invalid way, else the replacement way.
-     - ``+test=fill_race``
+     - ``+test=joins``
    * - O4
      - Three misses to different 2 MB pages of one cold 1 GB span of a 2 MB region. The page size was not known before E3, so they walked the upper levels three times or joined a wrong walk.
      - medium
      - Each comparator gives region, 1 GB and 2 MB matches, and E4 picks one by the walk's page size. A context fetch is joined on the region match.
-     - ``+test=merge_2m``
+     - ``+test=joins`` (fails: listed in signoff/pending)
    * - L1
      - ``rst_core_n`` fell between the two beats of a burst with 64 walks live. After the reset the late beat was taken as the first beat of a reused ID, giving a wrong physical address.
      - high
      - The read port shares ``rst_core_n`` as ARESETn, so nothing is outstanding after it. A beat with no read outstanding is dropped and counted, and beat counts restart at RLAST.
-     - ``+test=reset_core_burst``
+     - ``+test=resets`` (fails: listed)
    * - L2
      - A context miss during ``rst_ctrl_n`` read its context at base 0 and cached a wrong root pointer and rights until the next flush.
      - high
      - The core keeps its own copies of the settings, reset by ``rst_core_n`` and loaded only by LOAD.
-     - ``+test=reset_ctrl``
+     - ``+test=resets`` (fails: listed)
    * - L3
      - ``rst_ctrl_n`` dropped the request of a running INVALIDATE. A FLUSH written next was reported done on the old acknowledge without running.
      - high
      - The core acknowledges only a request held high for the whole command. The control side raises a request only while busy and acknowledge are both low.
-     - ``+test=reset_ctrl_cmd``
+     - ``+test=commands`` (fails: listed)
    * - L4
      - BIST started with 40 walks holding reads. Their beats landed in the completion buffer during the march, and walk and waiter entries were overwritten while live.
      - high
      - BIST starts only from the flush quiesce with ``miss_ready`` low, and clears walk, waiter and completion state before the sweep.
-     - ``+test=bist_traffic``
+     - ``+test=bist``
    * - L5
      - After power-up, scan or BIST, the first miss could hit a context with a random root pointer and rights.
      - high
      - The 256-cycle sweep clears the valid bits of all 18 lookup macros, the context banks included.
-     - ``+test=sweep_first_miss``, four-state reset simulation
+     - ``+test=bist``, ``+test=resets``; the four-state reset simulation is not written yet
    * - B1
      - At 278 x 139 um, two stacked completion buffers (93.6 um) under the 42 um row left a 3.4 um gap. A context pair on the west edge left 13 um of it for the register port.
      - high
      - Completion buffers side by side in the south-east corner, context pair in the west-centre under the row, west edge kept for the register port, clocks and resets.
-     - Placed floorplan at the frozen outline, floorplan check in CI
+     - Placed floorplan of run P2 and the floorplan check in CI (the outline is not frozen yet)
    * - B2
      - Sized by the cell estimate, ``WALKS`` could land at 52, giving 256 leaf reads per 1,000 cycles against 250, which a few cycles of queueing would lose.
      - medium
@@ -71,26 +71,26 @@ The plan was reviewed before design work began, by reviewers who had no part in 
      - A 25 fF macro clock pin 42 um from the nearest leaf saw about 74 ps of slew against the kit's 60 ps, and its lag became hold padding at the macro inputs.
      - medium
      - A clock buffer beside each macro clock pin, balanced with the capture registers on the register tree.
-     - Slew and skew at every macro clock pin after the tree, skew script and sign-off
+     - Slew and skew at every macro clock pin after the tree, by sign-off and the skew script; no tree is built yet, so this is open
    * - R1
      - A core reset alone cleared the core's copy of the context base. The intake reopened after the sweep, and the first miss read its context at base 0.
      - high
      - ``miss_ready`` stays low until LOAD has reloaded the settings. The control side reissues LOAD by itself when settings were programmed.
-     - ``+test=reset_core_load``, ``make model``
+     - ``+test=resets`` (fails: listed), ``make model``
    * - R2
      - Replayed waiters needed walk entries that finished walks still held. With the table full and waiters on every walk, no entry was ever freed.
      - high
      - At release the list head moves to a replay queue and the walk entry is freed. Admission reserves a walk entry and a waiter slot, replays go ahead of new misses, and fills are never blocked.
-     - ``+test=walks_full``, ``make model``
+     - ``+test=joins``, ``make model``
    * - R3
      - BIST or FLUSH started while an accepted miss was still in the lookup pipeline or being replayed. The miss was lost or used a stale waiter pointer.
      - high
      - One idle condition for BIST, FLUSH and INVALIDATE covers the intake, pipeline, walk table, waiter list, replay queue, host reads and responses.
-     - ``+test=quiesce_race``, ``make model``
+     - ``+test=bist``, ``+test=commands``, ``make model``
    * - R4
      - Joined and replayed misses were answered out of acceptance order with no tag to match them, and the 64-bit waiter word had no room for one.
      - high
      - A 12-bit hub tag travels in every miss and response, and response order is free. Waiter word: VA[47:12], region, tag and a 7-bit link (36 + 9 + 12 + 7 = 64).
-     - ``+test=rsp_order``, ``make model``
+     - ``+test=latency``, ``make model``
 
-The covering runs are those of the top-level testbench, and a row whose run does not yet exist or fails is listed in ``signoff/pending``.
+The covering runs are those of the top-level testbench (design.json lists them). A run that fails stands in the project's pending list. The run names say where each case is; each run also holds other cases.

@@ -415,7 +415,7 @@ Macro area
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-With the planning estimate of about 6,000 um2 of cells, the core area at 54% is (6,000 + 14,863) / 0.54 = 38,635 um2. A 2:1 outline of that area is sqrt(2 x 38,635) = 278.0 um wide and 139.0 um tall. The outline will be set from the first synthesized cell area by the same arithmetic and frozen at RTL freeze.
+The planning estimate was about 6,000 um2 of cells, which gives (6,000 + 14,863) / 0.54 = 38,635 um2 of core at 54%. The floorplan stage computes the outline from the synthesized cell area by the same arithmetic. In run P2 the netlist held 7,258 um2 of cells (by the LEF sizes), so the core is (7,258 + 14,863) / 0.54 = 40,965 um2, and a 2:1 outline of it, on the row and track grid, is 286.20 x 143.10 um (40,955 um2, 54.01%). The die adds a 1.08 um margin on each side and measures 288.36 x 145.26 um. The outline is frozen at RTL freeze, which has not been declared.
 
 .. list-table::
    :header-rows: 1
@@ -428,24 +428,21 @@ With the planning estimate of about 6,000 um2 of cells, the core area at 54% is 
      - `Macro area`_
    * - Cell area, planning estimate
      - about 6,000 um2
-     - *Wickerel-PTW architecture plan*, Floorplan
-   * - Cell area
-     - from the first synthesis: not yet measured
-     - First synthesis run
-   * - Core area at 54%
-     - 38,635 um2
-     - (6,000 + 14,863) / 0.54
-   * - Core outline
-     - 278 x 139 um
-     - 2:1
+     - estimate before synthesis
+   * - Cell area, synthesized
+     - 7,258 um2
+     - run P2, floorplan stage
+   * - Core at 54%
+     - 286.20 x 143.10 um
+     - run P2
    * - Macro share of the core
-     - 38.5%
-     - 14,863 / 38,635
+     - 36.3%
+     - 14,863 / 40,955
    * - Cell density outside the macros
-     - 25%
-     - 6,000 / (38,635 - 14,863)
+     - 27.7%
+     - 7,258 / (40,955 - 14,863)
 
-The instance count is about 50,000. The first synthesis counts cells, and ``WALKS`` is then set within 56 to 64 to come nearest that count. One walk costs about 150 cells, so the whole range moves the count by 1,200 cells, 2.4%. If the count is still far off, the estimate is corrected, and no logic is added or removed to meet it.
+The planned instance count is about 50,000, and ``WALKS`` is set within 56 to 64 to come nearest it. The first synthesis at ``WALKS`` = 64 counted 53,166 cells (run P2), 6% over the plan. A walk costs about 310 cells in the built walk table rather than the 150 of the estimate, so 56 walks would remove about 2,500 cells and land at about 50,700, nearer the plan. We keep 64 for this pass because it gives the larger throughput margin (315 against 276 leaf reads per 1,000 cycles at 192 cycles of host latency) while the bench is still being closed, and the estimate is corrected instead. No logic is added or removed to meet the count.
 
 Throughput
 ~~~~~~~~~~

@@ -95,7 +95,6 @@ module ptw #(
   logic         regs_arready;
   logic         bist_go;
   logic         bist_finished;
-  logic         bist_seq_running;
   ptw_pkg::bist_cmd_t bist_cmd;
 
   // READIES HELD LOW IN RESET
@@ -172,7 +171,7 @@ module ptw #(
     .rst_n    (rst_core_n),
     .start    (bist_go),
     .bist_cmd (bist_cmd),
-    .running  (bist_seq_running),
+    .running  (),
     .finished (bist_finished)
   );
 

@@ -84,6 +84,7 @@ module ptw_core #(
   logic [8:0] replay_region;
   logic [11:0] replay_tag;
   logic [6:0] replay_slot;
+  logic replay_solo;
   logic replay_idle;
   logic replay_admit;
   logic table_empty;
@@ -121,6 +122,7 @@ module ptw_core #(
   logic e4_lookup;
   logic e4_alloc;
   logic e4_join;
+  logic e4_first_join;
   logic e4_issue;
   logic e4_range;
   logic [5:0] e4_walk;
@@ -131,6 +133,9 @@ module ptw_core #(
   logic [11:0] e4_tag;
   logic [1:0] e4_context_offset;
   logic [51:6] e4_line;
+  logic early_valid;
+  logic [51:6] early_line;
+  logic early_taken;
   logic pipeline_empty;
 
   logic engine_read;
@@ -151,6 +156,7 @@ module ptw_core #(
   logic update_read;
   logic update_write;
   logic update_end;
+  logic update_fault;
   logic engine_empty;
 
   logic done_valid;
@@ -241,6 +247,7 @@ module ptw_core #(
     .replay_region(replay_region),
     .replay_tag(replay_tag),
     .replay_slot(replay_slot),
+    .replay_solo(replay_solo),
     .replay_idle(replay_idle),
     .replay_admit(replay_admit),
     .walk_free_valid(walk_free_valid),
@@ -274,6 +281,7 @@ module ptw_core #(
     .e4_lookup(e4_lookup),
     .e4_alloc(e4_alloc),
     .e4_join(e4_join),
+    .e4_first_join(e4_first_join),
     .e4_issue(e4_issue),
     .e4_range(e4_range),
     .e4_walk(e4_walk),
@@ -284,6 +292,9 @@ module ptw_core #(
     .e4_tag(e4_tag),
     .e4_context_offset(e4_context_offset),
     .e4_line(e4_line),
+    .early_valid(early_valid),
+    .early_line(early_line),
+    .early_taken(early_taken),
     .fill_valid(fill_valid),
     .fill_data(fill_data),
     .fill_drop(fill_drop),
@@ -364,11 +375,13 @@ module ptw_core #(
     .update_read(update_read),
     .update_write(update_write),
     .update_end(update_end),
+    .update_fault(update_fault),
     .replay_valid(replay_valid),
     .replay_vpn(replay_vpn),
     .replay_region(replay_region),
     .replay_tag(replay_tag),
     .replay_slot(replay_slot),
+    .replay_solo(replay_solo),
     .replay_admit(replay_admit),
     .replay_idle(replay_idle),
     .table_empty(table_empty),
@@ -419,6 +432,7 @@ module ptw_core #(
     .update_read(update_read),
     .update_write(update_write),
     .update_end(update_end),
+    .update_fault(update_fault),
     .issue_count(engine_issue_count),
     .fill_count({1'b0, fill_count}),
     .response_count(response_count),
@@ -454,8 +468,9 @@ module ptw_core #(
 
   // ISSUE QUEUES
   // A lookup's read goes straight to the AR register when nothing waits
-  // ahead of it, which gives the leaf AR of a double hit at E5. When both
-  // sides wait, the port alternates so that walks in progress are not starved.
+  // ahead of it, which gives the leaf AR of a double hit at E5, or at E4
+  // when it is offered from E3. When both sides wait, the port alternates
+  // so that walks in progress are not starved.
   logic lookup_issue_not_empty;
   logic [51:0] lookup_issue_head;
   logic lookup_issue_push;
@@ -465,6 +480,7 @@ module ptw_core #(
   logic engine_issue_pop;
   logic engine_turn;
   logic lookup_side;
+  logic early_issue;
   logic issue_valid;
   logic issue_ready;
   logic [5:0] issue_id;
@@ -476,6 +492,10 @@ module ptw_core #(
   assign lookup_issue_push = e4_issue && !(direct_issue && issue_ready);
   assign lookup_issue_pop = lookup_side && lookup_issue_not_empty && issue_ready;
   assign engine_issue_pop = !lookup_side && engine_issue_not_empty && issue_ready;
+
+  // The early read goes only when nothing else wants the port.
+  assign early_issue = early_valid && !lookup_issue_not_empty && !e4_issue && !engine_issue_not_empty;
+  assign early_taken = early_issue && issue_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -516,7 +536,10 @@ module ptw_core #(
   );
 
   always_comb begin
-    if (!lookup_side) begin
+    if (early_issue) begin
+      issue_id = e3_walk;
+      issue_line = early_line;
+    end else if (!lookup_side) begin
       {issue_id, issue_line} = engine_issue_head;
     end else if (lookup_issue_not_empty) begin
       {issue_id, issue_line} = lookup_issue_head;
@@ -526,7 +549,7 @@ module ptw_core #(
     end
   end
 
-  assign issue_valid = lookup_issue_not_empty || e4_issue || engine_issue_not_empty;
+  assign issue_valid = lookup_issue_not_empty || e4_issue || engine_issue_not_empty || early_issue;
 
   // HOST READ ENGINE
   ptw_host_read #(
@@ -643,7 +666,7 @@ module ptw_core #(
     .miss_accepted(miss_accepted),
     .response_sent(response_sent),
     .response_fault(response_fault),
-    .join_event(e4_join),
+    .join_event(e4_first_join),
     .host_read(issued),
     .stray_beat(stray_beat),
     .cnt_misses(cnt_misses),

@@ -41,7 +41,7 @@ module ptw_host_read #(
 
   // READ-BACK
   input  logic rdback_valid,
-  output logic rdback_ready,             // low in the cycle after every R beat taken
+  output logic rdback_ready,             // low while an R beat writes the macro of rdback_beat
   input  logic [5:0] rdback_id,
   input  logic rdback_beat,
   output logic rdback_data_valid,        // exactly two cycles after the cycle that accepts rdback
@@ -184,7 +184,6 @@ module ptw_host_read #(
   logic [255:0] beat_data_q;
   logic [1:0] beat_resp_q;
   logic beat_last_q;
-  logic rdback_ready_q;
 
   always_ff @(posedge clk) begin
     rready_q <= rst_n;
@@ -193,10 +192,8 @@ module ptw_host_read #(
   always_ff @(posedge clk) begin
     if (reset_state) begin
       beat_valid_q <= 1'b0;
-      rdback_ready_q <= 1'b0;
     end else begin
       beat_valid_q <= m_axi_rvalid && rready_q;
-      rdback_ready_q <= !(m_axi_rvalid && rready_q);
     end
   end
 
@@ -287,19 +284,26 @@ module ptw_host_read #(
 
   // COMPLETION BUFFER
   // Beats 0 and 1 of a line go to their own macro at address ID. A third beat
-  // is not written. Read-back is refused in every cycle that holds a beat,
-  // so the address needs no arbitration.
+  // is not written. Each macro has its own address, so an R beat refuses
+  // only a read-back from the macro that it writes.
+  logic write_0;
+  logic write_1;
   logic rdback_fire;
-  logic [5:0] cbuf_addr;
+  logic [5:0] cbuf_addr_0;
+  logic [5:0] cbuf_addr_1;
   logic cbuf_ce_0;
   logic cbuf_ce_1;
   logic [255:0] cbuf_rdata_0;
   logic [255:0] cbuf_rdata_1;
 
-  assign rdback_fire = rdback_valid && rdback_ready_q;
-  assign cbuf_addr = beat_valid_q ? beat_id_q : rdback_id;
-  assign cbuf_ce_0 = (beat_valid_q && expect_first[beat_id_q]) || (rdback_fire && !rdback_beat);
-  assign cbuf_ce_1 = (beat_valid_q && expect_second[beat_id_q]) || (rdback_fire && rdback_beat);
+  assign write_0 = beat_valid_q && expect_first[beat_id_q];
+  assign write_1 = beat_valid_q && expect_second[beat_id_q];
+  assign rdback_ready = !(rdback_beat ? write_1 : write_0);
+  assign rdback_fire = rdback_valid && rdback_ready;
+  assign cbuf_addr_0 = write_0 ? beat_id_q : rdback_id;
+  assign cbuf_addr_1 = write_1 ? beat_id_q : rdback_id;
+  assign cbuf_ce_0 = write_0 || (rdback_valid && !rdback_beat);
+  assign cbuf_ce_1 = write_1 || (rdback_valid && rdback_beat);
 
   ptw_sram_sp #(
     .WORDS(64),
@@ -307,8 +311,8 @@ module ptw_host_read #(
   ) u_cbuf_ram_0 (
     .clk(clk),
     .ce(cbuf_ce_0),
-    .we(beat_valid_q),
-    .addr(cbuf_addr),
+    .we(write_0),
+    .addr(cbuf_addr_0),
     .wdata(beat_data_q),
     .rdata(cbuf_rdata_0),
     .bist_cmd(bist_cmd),
@@ -322,16 +326,14 @@ module ptw_host_read #(
   ) u_cbuf_ram_1 (
     .clk(clk),
     .ce(cbuf_ce_1),
-    .we(beat_valid_q),
-    .addr(cbuf_addr),
+    .we(write_1),
+    .addr(cbuf_addr_1),
     .wdata(beat_data_q),
     .rdata(cbuf_rdata_1),
     .bist_cmd(bist_cmd),
     .bist_fail(bist_fail[1]),
     .bist_sig(bist_sig[63:32])
   );
-
-  assign rdback_ready = rdback_ready_q;
 
   // READ-BACK CAPTURE
   // Each macro output goes straight into its own capture register, and the

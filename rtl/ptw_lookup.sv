@@ -21,6 +21,7 @@ module ptw_lookup
   input  logic [8:0] replay_region,
   input  logic [11:0] replay_tag,
   input  logic [6:0] replay_slot,
+  input  logic replay_solo,              // its walk ended with a fault
   input  logic replay_idle,
   output logic replay_admit,
 
@@ -62,6 +63,7 @@ module ptw_lookup
   output logic e4_lookup,
   output logic e4_alloc,
   output logic e4_join,
+  output logic e4_first_join,            // a new miss joined, not a replay
   output logic e4_issue,
   output logic e4_range,
   output logic [5:0] e4_walk,
@@ -72,6 +74,11 @@ module ptw_lookup
   output logic [11:0] e4_tag,
   output logic [1:0] e4_context_offset,
   output logic [51:6] e4_line,
+
+  // LEAF READ OF A DOUBLE HIT, ISSUED FROM E3
+  output logic early_valid,
+  output logic [51:6] early_line,
+  input  logic early_taken,
 
   // FILLS
   input  logic fill_valid,
@@ -109,6 +116,7 @@ module ptw_lookup
   logic [5:0] e1_walk;
   logic [6:0] e1_slot;
   logic e1_replay;
+  logic e1_solo;
   logic e2_valid;
   logic [1:0] e2_kind;
   logic [35:0] e2_vpn;
@@ -116,6 +124,7 @@ module ptw_lookup
   logic [5:0] e2_walk;
   logic [6:0] e2_slot;
   logic e2_replay;
+  logic e2_solo;
   logic [9:0] e2_context_low;            // context address bits 12:4 and carry
   logic [51:13] e2_context_high;
   logic e3_valid;
@@ -124,6 +133,7 @@ module ptw_lookup
   logic [11:0] e3_tag;
   logic [6:0] e3_slot;
   logic e3_replay;
+  logic e3_solo;
   logic [51:4] e3_context_address;
   logic e4_valid;
 
@@ -249,6 +259,7 @@ module ptw_lookup
     e1_walk <= walk_free_index;
     e1_slot <= use_replay ? replay_slot : slot_free_index;
     e1_replay <= use_replay;
+    e1_solo <= use_replay && replay_solo;
   end
 
   assign e1_lookup = e1_valid && e1_kind == KIND_LOOKUP;
@@ -274,6 +285,7 @@ module ptw_lookup
     e2_walk <= e1_walk;
     e2_slot <= e1_slot;
     e2_replay <= e1_replay;
+    e2_solo <= e1_solo;
     e2_context_low <= {1'b0, context_base[12:4]} + {1'b0, e1_region_q};
     e2_context_high <= context_base[51:13];
   end
@@ -684,6 +696,7 @@ module ptw_lookup
     e3_walk_q <= e2_walk;
     e3_slot <= e2_slot;
     e3_replay <= e2_replay;
+    e3_solo <= e2_solo;
     e3_context_address <= {e2_context_high + 39'(e2_context_low[9]), e2_context_low[8:0]};
     e3_context_hit <= context_word[0];
     e3_page_2m <= context_word[1];
@@ -782,15 +795,23 @@ module ptw_lookup
 
   assign double_hit = e3_context_hit && e3_upper_hit && (e3_page_2m || e3_lower_hit);
   assign range_fault = e3_context_hit && e3_levels3 && e3_high_bits;
-  // A replay walks on its own, as its walk either filled the cache or ended
-  // with a fault, and joining again could repeat a failing walk once per
-  // waiter. While a command waits for idle, fills are dropped, so no miss joins.
-  assign join_now = e3_lookup && join_found && !double_hit && !range_fault && !e3_replay && !fill_drop;
+  // A replay joins like a new miss, unless its walk ended with a fault: such
+  // waiters are walked again on their own, so that a failing walk is not
+  // repeated once per waiter in turn. While a command waits for idle, fills
+  // are dropped, so no miss joins.
+  assign join_now = e3_lookup && join_found && !double_hit && !range_fault && !e3_solo && !fill_drop;
   assign alloc_now = e3_lookup && !join_now;
   assign alloc_joinable = !double_hit && !range_fault;
   assign alloc_page_2m = e3_page_2m;
   assign alloc_read = e3_read;
   assign alloc_write = e3_write;
+
+  // EARLY LEAF READ
+  // A double hit offers its leaf read to the AR register from E3, which puts
+  // m_axi_arvalid up at E4. It can never join, so the offer does not wait
+  // for the merge decision. If the read is not taken, it goes at E4 as usual.
+  assign early_valid = e3_lookup && double_hit && !range_fault;
+  assign early_line = e3_page_2m ? {e3_upper_pointer, e3_vpn[17:12]} : {e3_lower_pointer, e3_vpn[8:3]};
 
   always_comb begin
     if (!e3_context_hit) begin
@@ -817,6 +838,7 @@ module ptw_lookup
       e4_lookup <= 1'b0;
       e4_alloc <= 1'b0;
       e4_join <= 1'b0;
+      e4_first_join <= 1'b0;
       e4_issue <= 1'b0;
       e4_range <= 1'b0;
     end else begin
@@ -824,7 +846,8 @@ module ptw_lookup
       e4_lookup <= e3_lookup;
       e4_alloc <= alloc_now;
       e4_join <= join_now;
-      e4_issue <= alloc_now && !range_fault;
+      e4_first_join <= join_now && !e3_replay;
+      e4_issue <= alloc_now && !range_fault && !early_taken;
       e4_range <= alloc_now && range_fault;
     end
   end

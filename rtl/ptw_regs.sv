@@ -174,43 +174,58 @@ module ptw_regs #(
   assign start_edge = start_sample & ~start_last;
 
   // COMMAND HANDSHAKE
-  // A LOAD that the core has acknowledged is reissued on its own after a
-  // core reset clears the core's copies. A new request is raised only when
-  // the core shows neither busy nor acknowledge.
+  // A command is busy from its write until the core acknowledges it. Its
+  // request is raised only when the core shows neither busy nor acknowledge,
+  // so after a control reset a new command waits in cmd_pending while the
+  // core finishes the command that the reset cut off. Once the core has
+  // shown loaded settings, a LOAD is reissued on its own after a core reset
+  // clears the core's copies. The flag is taken from loaded rather than from
+  // an acknowledge, so a control reset alone does not lose it.
   logic settings_programmed;
   logic reload_due;
   logic status_busy;
+  logic cmd_pending;
+  logic core_free;
+  logic raise;
   logic cmd_write;
   logic cmd_known;
   logic cmd_taken;
   logic start_taken;
-  logic reload_taken;
+  logic accepted;
   logic cmd_overrun;
   logic overrun_set;
   logic overrun_clear;
 
   assign reload_due = settings_programmed & ~loaded;
-  assign status_busy = cmd_req | cmd_ack | cmd_busy | reload_due;
+  assign status_busy = cmd_pending | cmd_req | reload_due;
+  assign core_free = ~cmd_ack & ~cmd_busy;
+  assign raise = ~cmd_req & core_free & (cmd_pending | reload_due);
   assign cmd_write = write_go & write_addr == ADDR_CMD & write_strb[0];
   assign cmd_known = write_data[2:0] >= ptw_pkg::CMD_LOAD && write_data[2:0] <= ptw_pkg::CMD_BIST;
   assign cmd_taken = ~status_busy & cmd_write & cmd_known;
   assign start_taken = ~status_busy & start_edge & ~cmd_taken;
-  assign reload_taken = reload_due & ~cmd_req & ~cmd_ack & ~cmd_busy;
+  assign accepted = cmd_taken | start_taken;
   assign overrun_set = (status_busy & cmd_write) | (start_edge & ~start_taken);
   assign overrun_clear = write_go & write_addr == ADDR_STATUS & write_strb[1] & write_data[8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_req <= 1'b0;
+      cmd_pending <= 1'b0;
       settings_programmed <= 1'b0;
       cmd_overrun <= 1'b0;
     end else begin
       if (cmd_req && cmd_ack) begin
         cmd_req <= 1'b0;
-      end else if (cmd_taken || start_taken || reload_taken) begin
+      end else if (raise || (accepted && core_free)) begin
         cmd_req <= 1'b1;
       end
-      if (cmd_req && cmd_ack && cmd_op == ptw_pkg::CMD_LOAD) begin
+      if (accepted && !core_free) begin
+        cmd_pending <= 1'b1;
+      end else if (raise) begin
+        cmd_pending <= 1'b0;
+      end
+      if (loaded) begin
         settings_programmed <= 1'b1;
       end
       if (overrun_set) begin
@@ -228,7 +243,7 @@ module ptw_regs #(
     end else if (start_taken) begin
       cmd_op <= ptw_pkg::CMD_BIST;
       cmd_region <= 9'd0;
-    end else if (reload_taken) begin
+    end else if (raise && !cmd_pending) begin
       cmd_op <= ptw_pkg::CMD_LOAD;
       cmd_region <= 9'd0;
     end

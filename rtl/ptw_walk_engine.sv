@@ -48,6 +48,7 @@ module ptw_walk_engine
   output logic update_read,
   output logic update_write,
   output logic update_end,
+  output logic update_fault,
 
   // OUTPUT QUEUES
   input  logic [2:0] issue_count,
@@ -446,6 +447,7 @@ module ptw_walk_engine
   assign update_read = entry[2];
   assign update_write = entry[3];
   assign update_end = step_end;
+  assign update_fault = step_fault != ptw_pkg::FAULT_OK;
 
   // STAGE E: ACTION
   logic e_issue;

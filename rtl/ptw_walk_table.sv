@@ -72,6 +72,7 @@ module ptw_walk_table
   input  logic update_read,
   input  logic update_write,
   input  logic update_end,               // the walk stops being joinable
+  input  logic update_fault,             // and ends with a fault
 
   // REPLAY CANDIDATE
   output logic replay_valid,
@@ -79,6 +80,7 @@ module ptw_walk_table
   output logic [8:0] replay_region,
   output logic [11:0] replay_tag,
   output logic [6:0] replay_slot,
+  output logic replay_solo,              // its walk ended with a fault
   input  logic replay_admit,
   output logic replay_idle,              // no waiter is ready to run again
   output logic table_empty,              // no walk, waiter or release left
@@ -104,6 +106,7 @@ module ptw_walk_table
   logic [WALKS-1:0] page_2m;
   logic [WALKS-1:0] read_right;
   logic [WALKS-1:0] write_right;
+  logic [WALKS-1:0] faulted;
 
   // MERGE COMPARE
   // Each comparator gives the region, 1 GB and 2 MB matches of the candidate.
@@ -369,6 +372,7 @@ module ptw_walk_table
   logic append_valid;
   logic [6:0] append_head;
   logic [6:0] append_tail;
+  logic append_solo;
   logic append_write;
 
   logic [WALKS-1:0] release_pending_next;
@@ -476,6 +480,9 @@ module ptw_walk_table
         match_region[w] <= e3_region;
         match_span[w] <= e3_span;
       end
+      if (end_select[w]) begin
+        faulted[w] <= update_fault;
+      end
       if (alloc_select[w]) begin
         level[w] <= alloc_level;
         page_2m[w] <= alloc_page_2m;
@@ -513,8 +520,14 @@ module ptw_walk_table
   logic [6:0] waiter_waddr;
   logic [63:0] waiter_wdata;
   logic [63:0] waiter_wmask;
+  logic append_take;
+  logic [SLOTS-1:0] list_start;          // slot heads a released list
+  logic [SLOTS-1:0] list_solo;           // fault flag of that list's walk
+  logic fetch_solo;
+  logic chain_solo;
 
   assign append_write = append_valid && chain_valid && !e4_join;
+  assign append_take = append_valid && (!chain_valid || append_write);
   assign fetch_go = chain_valid && !head_pending && !append_valid && (!replay_valid || replay_admit);
 
   always_ff @(posedge clk) begin
@@ -527,7 +540,7 @@ module ptw_walk_table
     end else begin
       if (release_reading) begin
         append_valid <= 1'b1;
-      end else if (append_valid && (!chain_valid || append_write)) begin
+      end else if (append_take) begin
         append_valid <= 1'b0;
       end
 
@@ -557,6 +570,7 @@ module ptw_walk_table
     if (release_reading) begin
       append_head <= walk_rdata[WALK_HEAD_LSB +: 7];
       append_tail <= walk_rdata[WALK_TAIL_LSB +: 7];
+      append_solo <= faulted[release_walk_read];
     end
 
     if (append_valid && !chain_valid) begin
@@ -580,6 +594,38 @@ module ptw_walk_table
       replay_region <= waiter_rdata[WAITER_REGION_LSB +: 9];
       replay_tag <= waiter_rdata[WAITER_TAG_LSB +: 12];
       replay_slot <= fetch_slot;
+      replay_solo <= fetch_solo;
+    end
+  end
+
+  // LIST MARKS
+  // The waiters of one released list run again in one stretch of the chain,
+  // so the head of each list carries the fault flag of its walk, and the
+  // waiters behind it take the flag of the last head fetched.
+  assign fetch_solo = list_start[fetch_slot] ? list_solo[fetch_slot] : chain_solo;
+
+  always_ff @(posedge clk) begin
+    if (wipe) begin
+      list_start <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (append_take && append_head == 7'(i)) begin
+          list_start[i] <= 1'b1;
+        end else if (fetching && fetch_slot == 7'(i)) begin
+          list_start[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (append_take && append_head == 7'(i)) begin
+        list_solo[i] <= append_solo;
+      end
+    end
+    if (fetching) begin
+      chain_solo <= fetch_solo;
     end
   end
 

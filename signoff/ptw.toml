@@ -49,8 +49,87 @@ name = "bist"
 sdc = ["flow/sdc/ptw_bist.sdc"]
 
 # SCAN
+# The flow swaps every flop for a scan flop whose enable is scan_en, and
+# stitches scan_in to scan_out after placement.
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after placement"
+reason = "scan flops and chains are added after synthesis"
+
+# PORT ELECTRICAL
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# RESETS
+# Synchronous to their own clocks; the budgets are the project's own. The
+# core reset also gates two ready outputs, so its budget is shorter.
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_ctrl_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+
+# NORTH EDGE, BIST
+# Timed on clk_ctrl like the register port; the budgets are the project's own.
+# The results leave from clk_core flops, so their output budget is 0.5 ns.
+[[timing.port]]
+name = ["bist_start"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+# NORTH EDGE, SCAN OUTSIDE SHIFT
+# Nothing samples the scan pins outside shift mode; they keep a budget on
+# clk_core so that every endpoint stays timed without an exception.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# FUNCTIONAL PORTS IN SHIFT MODE
+# The same budgets against the 10 ns test clocks, so that every port stays
+# timed while the chains shift.
+[[timing.port]]
+name = ["miss_*", "rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["m_axi_ar*", "m_axi_r*"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["s_axil_*", "bist_start"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["rst_core_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_ctrl_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]

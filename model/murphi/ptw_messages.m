@@ -122,7 +122,7 @@ var
   changes_left: 0..TABLE_CHANGES;
   commands_left: 0..COMMANDS;
 
--- HELPERS
+-- FUNCTIONS
 
 function version_of(tables: Tables; level: Level; page: Page): Version;
 begin

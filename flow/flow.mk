@@ -1,0 +1,92 @@
+# Included by the top Makefile; also runs alone as 'make -f flow/flow.mk TARGET'.
+
+PTW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(PTW_ROOT)/build/flow
+PTW_DESIGN_JSON ?= $(PTW_ROOT)/design.json
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# Runs repeat exactly only with a fixed thread count.
+NUM_CORES := 8
+
+# The platform's own DONT_USE_CELLS is assigned, not appended to, so the
+# list goes on make's command line. DFFHQx4 has no scan twin, and RVT
+# cells are read only for the clock gate and the port drivers.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(PTW_ROOT)/flow/config.mk \
+    PTW_ROOT=$(PTW_ROOT) PTW_DESIGN_JSON=$(PTW_DESIGN_JSON) \
+    WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=$(NUM_CORES) \
+    DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/ptw/base
+
+FLOW_ENV = PTW_ROOT=$(PTW_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+    FLOW_DONT_USE='$(FLOW_DONT_USE)'
+OPENROAD = $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+FLOW_STAGE = mkdir -p $(FLOW_BUILD)/logs && cd $(PTW_ROOT) && $(2) \
+    $(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log $(PTW_ROOT)/flow/$(1).tcl >/dev/null \
+    || (tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1)
+
+FLOW_TCL = $(PTW_ROOT)/flow/load.tcl $(PTW_ROOT)/flow/sdc/ptw.sdc
+
+# STAGES
+.PHONY: synth floorplan pdn scan place gplace ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+scan: $(FLOW_BUILD)/4_scan.odb
+gplace: $(FLOW_BUILD)/5_1_gplace.odb
+place: $(FLOW_BUILD)/5_place.odb
+
+$(FLOW_BUILD)/1_synth.odb: $(PTW_ROOT)/flow/config.mk $(PTW_ROOT)/flow/sdc/ptw.sdc $(PTW_DESIGN_JSON) \
+        $(shell cd $(PTW_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PTW_DESIGN_JSON) 2>/dev/null)
+	mkdir -p $(FLOW_BUILD)/logs
+	$(ORFS_MAKE) synth > $(FLOW_BUILD)/logs/1_synth.log 2>&1 || (tail -30 $(FLOW_BUILD)/logs/1_synth.log; exit 1)
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/
+	cp $(FLOW_BUILD)/orfs/reports/asap7/ptw/base/synth_stat.txt $(FLOW_BUILD)/1_synth_stat.txt
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb $(PTW_ROOT)/flow/floorplan.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,floorplan)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(PTW_ROOT)/flow/pdn.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,pdn)
+
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb $(PTW_ROOT)/flow/scan.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,scan)
+
+$(FLOW_BUILD)/5_1_gplace.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,place,PLACE_STOP=global)
+
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,place)
+
+# CHECKS
+check-floorplan: $(FLOW_BUILD)/5_1_gplace.odb
+	cd $(PTW_ROOT) && CHECK_FLOORPLAN=$(FLOW_BUILD)/2_floorplan.odb CHECK_PLACED=$< \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+
+# One SDC on the placed design: ITEMS is 'names', 'endpoints' or 'endpoints supply'.
+check-sdc: $(FLOW_BUILD)/5_1_gplace.odb
+	mkdir -p $(FLOW_BUILD)/logs && cd $(PTW_ROOT) && CHECK_ODB=$< FLOW_SDC=$(PTW_ROOT)/$(SDC) CHECK_ITEMS='$(ITEMS)' \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/check_$(notdir $(basename $(SDC))).log flow/check_design.tcl >/dev/null
+
+ci-flow:
+	FLOW_BUILD=$(FLOW_BUILD) PTW_DESIGN_JSON=$(PTW_DESIGN_JSON) bash $(PTW_ROOT)/flow/ci_flow.sh
+
+flow-image: $(FLOW_BUILD)/5_place.odb
+	cd $(PTW_ROOT) && IMAGE_ODB=$< IMAGE_SHAPES=$(FLOW_BUILD)/5_place.shapes $(OPENROAD) flow/image.tcl >/dev/null
+	klayout -zz -r $(PTW_ROOT)/flow/image.py -rd shapes=$(FLOW_BUILD)/5_place.shapes \
+	    -rd png=$(FLOW_BUILD)/5_place.png -rd width=1600 -rd height=820
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/logs
+
+# The floorplan check must reject the bad case kept in tests/cases.
+check-floorplan-bad:
+	cd $(PTW_ROOT) && ! CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	    CHECK_FLOORPLAN=tests/cases/floorplan_bad/ptw_bad.def CHECK_PLACED=tests/cases/floorplan_bad/ptw_bad.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl

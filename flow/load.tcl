@@ -1,0 +1,61 @@
+set platform $::env(PLATFORM_DIR)
+set build $::env(FLOW_BUILD)
+set root $::env(PTW_ROOT)
+source $root/flow/settings.tcl
+set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64}
+
+# CORNERS
+# Standard cells first, so that the session's units are ps and fF.
+source $platform/liberty_suppressions.tcl
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
+    foreach vt {LVT SLVT RVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib.gz]] 0]
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${kit_corner}_nldm_220123.lib
+    }
+    foreach macro $macro_names {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# PHYSICAL VIEWS
+# The synthesized database holds LVT, RVT and the macros; repair may also
+# use SLVT.
+if {[[ord::get_db] findLib asap7sc7p5t_28_SL_1x_220121a] eq "NULL"} {
+    read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
+
+# SUPPLY CONNECTIONS
+# Every stage that adds cells connects them before it writes.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+
+# CELL USE
+set_dont_use $::env(FLOW_DONT_USE)
+
+# PARASITIC ESTIMATES
+source $platform/setRC.tcl
+
+# M5 carries the clock trunks, at 19 ohm/um against the platform's 51.
+set_wire_rc -clock -layer M5
+
+# M1 carries the rails and the cell pins, so signals route from M2 up to
+# M7, and M8 and M9 carry power only. The layers need the floorplan's
+# tracks.
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+# CONSTRAINTS
+if {[info exists ::env(FLOW_SDC)]} {
+    read_sdc $::env(FLOW_SDC)
+} else {
+    read_sdc $root/flow/sdc/ptw.sdc
+}
+
+# The platform gives M8 and M9 no resistance, which stops the grid
+# analysis; these are the extraction rules' figures.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

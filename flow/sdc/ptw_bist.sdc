@@ -1,0 +1,2 @@
+set ptw_mode bist
+source [file join [file dirname [info script]] ptw.sdc]

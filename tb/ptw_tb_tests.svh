@@ -1,0 +1,1455 @@
+// Test sequences of ptw_tb, included in the module.
+
+  // ---------------------------------------------------------------- TRAFFIC FEEDER
+
+  bit feeding;
+  int feed_depth;
+  int feed_region[$];
+  bit [35:0] feed_base[$];
+  bit [35:0] feed_mask[$];
+
+  function automatic void feed_clear();
+    feed_region.delete();
+    feed_base.delete();
+    feed_mask.delete();
+  endfunction
+
+  function automatic void feed_add(int region, bit [35:0] base, bit [35:0] mask);
+    feed_region.push_back(region);
+    feed_base.push_back(base);
+    feed_mask.push_back(mask);
+  endfunction
+
+  initial begin
+    int i;
+    feeding = 0;
+    feed_depth = 4;
+    forever begin
+      @(negedge clk_core);
+      if (feeding && rst_core_n && feed_region.size() > 0)
+        while (u_hub.pending() < feed_depth) begin
+          i = $urandom_range(feed_region.size() - 1);
+          void'(u_hub.send(feed_region[i], feed_base[i] | (36'({$urandom, $urandom}) & feed_mask[i])));
+        end
+    end
+  end
+
+  // Four regions, one of each kind, with mapped spans and a few faults; fed in rotation.
+  function automatic void traffic_regions(int first);
+    bit [35:0] spans[$];
+    feed_clear();
+
+    // 4 KB pages, four levels
+    spans = '{vpn_of(1, 1, 0, 0), vpn_of(1, 1, 1, 0), vpn_of(1, 1, 2, 0), vpn_of(1, 1, 3, 0)};
+    region_with_spans(first, 0, 0, 2'b11, spans);
+    tables.unmap(first, vpn_of(1, 1, 3, 7), 1);
+    foreach (spans[i])
+      feed_add(first, spans[i], 36'h1FF);
+    feed_add(first, vpn_of(1, 1, 9, 0), 36'h1FF);          // level-2 entry not present
+
+    // 2 MB pages, four levels
+    tables.region(first + 1, 1, 1, 0, 2'b01);
+    for (int p = 0; p < 64; p++)
+      tables.map_random(first + 1, vpn_of(2, 3, p, 0));
+    feed_add(first + 1, vpn_of(2, 3, 0, 0), 36'h7FFF);
+
+    // 4 KB pages, three levels
+    spans = '{vpn_of(0, 4, 0, 0), vpn_of(0, 4, 1, 0)};
+    region_with_spans(first + 2, 0, 1, 2'b10, spans);
+    feed_add(first + 2, vpn_of(0, 4, 0, 0), 36'h3FF);
+    feed_add(first + 2, vpn_of(1, 4, 0, 0), 36'h1FF);      // out of range
+
+    // 2 MB pages, three levels
+    tables.region(first + 3, 1, 1, 1, 2'b11);
+    for (int p = 0; p < 32; p++)
+      tables.map_random(first + 3, vpn_of(0, 6, p, 0));
+    feed_add(first + 3, vpn_of(0, 6, 0, 0), 36'h3FFF);
+  endfunction
+
+  task automatic run_traffic(int cycles, string what);
+    feeding = 1;
+    core_cycles(cycles);
+    feeding = 0;
+    wait_idle(what);
+  endtask
+
+  task automatic host_plain();
+    u_host.latency = 192;
+    u_host.jitter = 0;
+    u_host.beat_gap = 0;
+    u_host.shuffle = 0;
+    u_host.ar_stall_pct = 0;
+    u_hub.rsp_ready_pct = 100;
+    u_hub.gap_pct = 0;
+  endtask
+
+  task automatic host_rough();
+    u_host.jitter = 48;
+    u_host.beat_gap = 1;
+    u_host.shuffle = 1;
+    u_host.ar_stall_pct = 20;
+    u_hub.rsp_ready_pct = 70;
+    u_hub.gap_pct = 30;
+  endtask
+
+  // ---------------------------------------------------------------- WORKLOAD
+
+  task automatic test_workload();
+    int region = 10;
+    int span_count = 32;
+    int window = 5000;
+    bit [35:0] spans[$];
+    counts_t prior;
+    longint leaf_start;
+    longint leaf_end;
+    longint joins_before;
+    longint joins_after;
+    int rate;
+
+    host_plain();
+    for (int s = 0; s < span_count; s++)
+      spans.push_back(vpn_of(3, 5, s, 0));
+    region_with_spans(region, 0, 0, 2'b11, spans);
+
+    // warm both cache levels
+    void'(u_hub.send(region, spans[0] | 36'd1));
+    wait_idle("workload warm-up");
+    for (int s = 1; s < span_count; s++)
+      void'(u_hub.send(region, spans[s] | 36'd1));
+    wait_idle("workload warm-up");
+    check_counters("workload warm-up");
+    read_joins(joins_before);
+    snapshot(prior);
+
+    // sustained double hits
+    feed_clear();
+    foreach (spans[s])
+      feed_add(region, spans[s], 36'h1FF);
+    feed_depth = 4;
+    feeding = 1;
+    core_cycles(1500);
+    leaf_start = u_hub.leaf_reads;
+    core_cycles(window);
+    leaf_end = u_hub.leaf_reads;
+    feeding = 0;
+    wait_idle("workload drain");
+
+    rate = int'((leaf_end - leaf_start) * 1000 / window);
+    $display("FIGURE leaf_reads_per_kcycle %0d", rate);
+    if (rate < 250)
+      fail($sformatf("%0d leaf reads per 1,000 cycles over %0d cycles of double hits; Performance: at least 250", rate, window));
+    expect_reads(prior, "workload traffic of double hits", 0, 0, 0, 0, -1);
+    read_joins(joins_after);
+    if (joins_after != joins_before)
+      fail($sformatf("JOINS rose by %0d in traffic of double hits, which never join", joins_after - joins_before));
+    check_counters("workload");
+  endtask
+
+  // ---------------------------------------------------------------- LATENCY
+
+  task automatic test_latency();
+    int ra = 20;
+    int rb = 21;
+    int rc = 22;
+    bit [35:0] span_a = vpn_of(1, 2, 3, 0);
+    bit [35:0] span_b = vpn_of(1, 2, 4, 0);
+    bit [35:0] spans[$];
+    counts_t prior;
+    longint joins_before;
+    longint joins_after;
+    int tags[$];
+    int tag;
+    int tag_a;
+    int tag_b;
+    int worst = 0;
+    int latency;
+
+    host_plain();
+    spans = '{span_a, span_b};
+    region_with_spans(ra, 0, 0, 2'b11, spans);
+    tables.region(rb, 1, 1, 1, 2'b11);
+    for (int p = 0; p < 16; p++)
+      tables.map_random(rb, vpn_of(0, 5, p, 0));
+    spans = '{vpn_of(7, 7, 7, 0)};
+    region_with_spans(rc, 0, 0, 2'b01, spans);
+
+    void'(u_hub.send(ra, span_a | 36'd1));
+    void'(u_hub.send(ra, span_b | 36'd1));
+    void'(u_hub.send(rb, vpn_of(0, 5, 0, 0)));
+    wait_idle("latency warm-up");
+
+    // isolated double hits, accepted on both clk_ctrl phases
+    for (int i = 0; i < 12; i++) begin
+      core_cycles(20 + i % 2);
+      snapshot(prior);
+      send_at_negedge(ra, (i % 2 == 1 ? span_a : span_b) | 36'(100 + i), tag);
+      wait_tag(tag, "isolated double hit");
+      wait_idle("isolated double hit");
+      expect_reads(prior, "isolated double hit", 0, 0, 0, 0, 1);
+      latency = u_hub.latency_of.exists(tag) ? u_hub.latency_of[tag] : 1000;
+      if (latency > worst)
+        worst = latency;
+      if (latency > 5)
+        fail($sformatf("double hit accepted @%0d: leaf m_axi_arvalid at edge %0d after acceptance; Performance: at the 5th clk_core edge",
+                       u_hub.accepted_at[tag], latency));
+    end
+    $display("FIGURE double_hit_cycles %0d", worst);
+
+    // 2 MB region hitting its upper level goes straight to the leaf
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(25);
+      snapshot(prior);
+      send_at_negedge(rb, vpn_of(0, 5, 1 + i, 3), tag);
+      wait_idle("2 MB upper hit");
+      expect_reads(prior, "2 MB region upper hit", 0, 0, 0, 0, 1);
+      note($sformatf("2 MB upper hit: leaf AR at edge %0d after acceptance", u_hub.latency_of.exists(tag) ? u_hub.latency_of[tag] : -1));
+    end
+
+    // O1: back-to-back misses to one warm span, each within 7 cycles and never joined
+    for (int n = 2; n <= 8; n++) begin
+      core_cycles(20);
+      snapshot(prior);
+      read_joins(joins_before);
+      tags.delete();
+      @(negedge clk_core);
+      for (int j = 0; j < n; j++)
+        tags.push_back(u_hub.send(ra, span_a | 36'(200 + 10 * n + j)));
+      wait_idle("back-to-back double hits");
+      expect_reads(prior, $sformatf("%0d back-to-back double hits", n), 0, 0, 0, 0, n);
+      read_joins(joins_after);
+      if (joins_after != joins_before)
+        fail($sformatf("%0d back-to-back double hits: JOINS rose by %0d; a miss that hits both levels never joins", n, joins_after - joins_before));
+      foreach (tags[j]) begin
+        latency = u_hub.latency_of.exists(tags[j]) ? u_hub.latency_of[tags[j]] : 1000;
+        if (latency > 7)
+          fail($sformatf("back-to-back double hit %0d of %0d: leaf AR %0d edges after acceptance, limit 7", j + 1, n, latency));
+        if (j > 0 && u_hub.accepted_at[tags[j]] != u_hub.accepted_at[tags[j - 1]] + 1)
+          fail($sformatf("back-to-back double hit %0d of %0d accepted @%0d, previous @%0d; Performance: one miss accepted in every cycle",
+                         j + 1, n, u_hub.accepted_at[tags[j]], u_hub.accepted_at[tags[j - 1]]));
+      end
+    end
+
+    // mixed spans and regions, back to back
+    core_cycles(20);
+    snapshot(prior);
+    tags.delete();
+    @(negedge clk_core);
+    for (int j = 0; j < 8; j++) begin
+      case (j % 3)
+        0: tags.push_back(u_hub.send(ra, span_a | 36'(300 + j)));
+        1: tags.push_back(u_hub.send(ra, span_b | 36'(300 + j)));
+        default: tags.push_back(u_hub.send(rb, vpn_of(0, 5, 8 + j, j)));
+      endcase
+    end
+    wait_idle("mixed back-to-back double hits");
+    expect_reads(prior, "mixed back-to-back double hits", 0, 0, 0, 0, 8);
+    foreach (tags[j]) begin
+      latency = u_hub.latency_of.exists(tags[j]) ? u_hub.latency_of[tags[j]] : 1000;
+      if (latency > 7)
+        fail($sformatf("mixed back-to-back miss %0d: leaf AR %0d edges after acceptance, limit 7", j, latency));
+    end
+
+    // (d) cold four-level walk, then a double hit that answers first
+    core_cycles(20);
+    snapshot(prior);
+    send_at_negedge(rc, vpn_of(7, 7, 7, 5), tag_a);
+    send_at_negedge(ra, span_a | 36'd400, tag_b);
+    wait_idle("out-of-order responses");
+    expect_reads(prior, "cold walk and double hit", 1, 1, 1, 1, 2);
+    if (!(u_hub.is_answered(tag_a) && u_hub.is_answered(tag_b) && u_hub.answered_at[tag_b] < u_hub.answered_at[tag_a]))
+      fail("double hit behind a cold walk was not answered first (Performance, Walk sharing and ordering: responses in any order)");
+    latency = u_hub.latency_of.exists(tag_b) ? u_hub.latency_of[tag_b] : 1000;
+    if (latency > 7)
+      fail($sformatf("double hit behind a cold walk: leaf AR %0d edges after acceptance, limit 7", latency));
+    check_counters("latency");
+  endtask
+
+  // ---------------------------------------------------------------- BIST
+
+  longint bist_ready_at_rise;
+
+  always @(posedge clk_core)
+    if (bist_done && !bist_done_seen)
+      bist_ready_at_rise <= miss_ready ? cycle : last_miss_ready_cycle;
+
+  task automatic check_bist_results(string what);
+    bit [31:0] status;
+    reg_expect(REG_BIST_STATUS, 32'h2, {what, ": BIST_STATUS"});
+    reg_expect(REG_BIST_FAIL_MAP, 32'h0, {what, ": BIST_FAIL_MAP"});
+    for (int i = 0; i < 22; i++)
+      reg_expect(REG_BIST_SIG + 12'(4 * i), ptw_model::bist_expected(i), $sformatf("%s: BIST_SIG[%0d] against March C- with both backgrounds", what, i));
+    reg_read(REG_STATUS, status);
+    if (!status[ST_BIST_DONE] || status[ST_BIST_FAIL] || status[ST_BIST_RUNNING])
+      fail($sformatf("%s: STATUS 0x%08h, expected bist_done 1, bist_fail 0, bist_running 0", what, status));
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b bist_fail %b, expected 1 and 0", what, bist_done, bist_fail));
+  endtask
+
+  // A BIST run from the register or the pin; returns cycles from the request to bist_done.
+  task automatic run_bist(bit by_pin, string what, output int measured, input bit from_idle, input int probe_region = -1, input bit [35:0] probe_vpn = '0);
+    int rises = bist_done_rises;
+    bit was_done = bist_done;
+    longint start;
+    longint done;
+    longint waited = 0;
+    bit [31:0] value;
+    bit [31:0] status;
+    int probe = -1;
+
+    if (by_pin) begin
+      @(posedge clk_ctrl);
+      @(negedge clk_core);
+      bist_start = 1;
+      @(posedge clk_ctrl);
+      start = cycle;
+      ctrl_cycles(2);
+      @(negedge clk_core);
+      bist_start = 0;
+    end else begin
+      reg_write(REG_CMD, OP_BIST);
+      start = u_axil.last_write_cycle;
+    end
+
+    // a miss offered during the run is taken only after it
+    if (probe_region >= 0) begin
+      core_cycles(40);
+      probe = u_hub.send(probe_region, probe_vpn);
+    end
+
+    while (bist_done_rises == rises) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 25000) begin
+        fail($sformatf("%s: bist_done did not rise", what));
+        measured = 0;
+        return;
+      end
+    end
+    done = bist_done_rise_cycle;
+    measured = int'(done - start);
+    wait_command(what, status);
+    reg_read(REG_BIST_CYCLES, value);
+    $display("%s: bist_done %0d cycles after the request, BIST_CYCLES %0d", what, measured, value);
+
+    if (value > 32'(measured))
+      fail($sformatf("%s: BIST_CYCLES %0d exceeds the %0d cycles from the request to bist_done", what, value, measured));
+    if (from_idle && (value < 32'(ptw_model::march_cycles()) || value >= 6000))
+      fail($sformatf("%s: BIST_CYCLES %0d from idle; Memory test: the march takes 5,120 cycles and the run stays under 6,000", what, value));
+    if (bist_ready_at_rise > done - longint'(value) + 1)
+      fail($sformatf("%s: miss_ready high @%0d, after the core took the command (@%0d); BIST keeps miss_ready low throughout",
+                     what, bist_ready_at_rise, done - longint'(value)));
+    if (was_done && (bist_done_fall_cycle < start || bist_done_fall_cycle > done))
+      fail($sformatf("%s: bist_done fell @%0d, not between the request @%0d and the end @%0d", what, bist_done_fall_cycle, start, done));
+    if (probe >= 0) begin
+      wait_tag(probe, what);
+      if (u_hub.accepted_at.exists(probe) && u_hub.accepted_at[probe] < done)
+        fail($sformatf("%s: miss offered during the run accepted @%0d, before bist_done @%0d", what, u_hub.accepted_at[probe], done));
+    end
+    check_bist_results(what);
+  endtask
+
+  task automatic test_bist();
+    int measured;
+    int worst = 0;
+    int ra = 30;
+    bit [35:0] span = vpn_of(4, 4, 4, 0);
+    bit [35:0] spans[$];
+    counts_t prior;
+    int tag;
+    longint released_at;
+    bit [31:0] value;
+
+    host_plain();
+    spans = '{span};
+    region_with_spans(ra, 0, 0, 2'b11, spans);
+    traffic_regions(32);
+
+    // from idle by register, a warm region then walked cold (L5)
+    void'(u_hub.send(ra, span | 36'd1));
+    wait_idle("BIST warm-up");
+    snapshot(prior);
+    run_bist(0, "BIST by register from idle", measured, 1, ra, span | 36'd2);
+    wait_idle("BIST by register");
+    expect_reads(prior, "first miss after BIST (its context must be fetched)", 1, 1, 1, 1, 1);
+    if (measured > worst)
+      worst = measured;
+
+    // from idle by pin
+    void'(u_hub.send(ra, span | 36'd3));
+    wait_idle("BIST warm-up");
+    snapshot(prior);
+    run_bist(1, "BIST by pin from idle", measured, 1, ra, span | 36'd4);
+    wait_idle("BIST by pin");
+    expect_reads(prior, "first miss after BIST by pin", 1, 1, 1, 1, 1);
+    if (measured > worst)
+      worst = measured;
+    $display("FIGURE bist_cycles %0d", worst);
+
+    // a control reset alone keeps the results
+    ctrl_reset(2);
+    if (bist_done !== 1'b1)
+      fail("bist_done fell on a control reset alone; it comes from the core and keeps its value");
+    write_settings(BASE, ATTR);
+    check_bist_results("BIST results after a control reset alone");
+
+    // L4: BIST in mid-traffic, by register and by pin
+    host_rough();
+    feeding = 1;
+    core_cycles(800);
+    run_bist(0, "BIST by register in mid-traffic", measured, 0);
+    core_cycles(600);
+    feeding = 0;
+    wait_idle("BIST by register in mid-traffic");
+    check_counters("BIST by register in mid-traffic");
+    feeding = 1;
+    core_cycles(800);
+    run_bist(1, "BIST by pin in mid-traffic", measured, 0);
+    core_cycles(600);
+    feeding = 0;
+    wait_idle("BIST by pin in mid-traffic");
+    check_counters("BIST by pin in mid-traffic");
+    host_plain();
+
+    // (c) BIST requested 0 to 2 cycles after a miss accepted on an idle block
+    for (int d = 0; d <= 2; d++) begin
+      longint edge_ctrl;
+      int bist_rises = bist_done_rises;
+      core_cycles(10);
+      @(posedge clk_ctrl);
+      edge_ctrl = cycle;
+      core_cycles(2 - d);
+      @(negedge clk_core);
+      tag = u_hub.send(ra, span | 36'(10 + d));
+      while (cycle < edge_ctrl + 2)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      bist_start = 1;
+      ctrl_cycles(3);
+      @(negedge clk_core);
+      bist_start = 0;
+      wait_tag(tag, "miss just before BIST", 12000);
+      while (bist_done_rises == bist_rises && cycle < edge_ctrl + 20000)
+        @(posedge clk_core);
+      if (u_hub.accepted_at.exists(tag))
+        note($sformatf("miss accepted @%0d, bist_start sampled @%0d", u_hub.accepted_at[tag], edge_ctrl + 4));
+      wait_idle("BIST just after a miss");
+      check_bist_results($sformatf("BIST %0d cycles after a miss", d));
+    end
+    check_counters("BIST");
+
+    // a core reset clears the results
+    core_reset(4);
+    core_cycles(4);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b bist_fail %b after rst_core_n; both must be 0", bist_done, bist_fail));
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
+    reg_expect(REG_BIST_CYCLES, 32'h0, "BIST_CYCLES after a core reset");
+    reg_expect(REG_BIST_SIG + 12'h10, 32'h0, "BIST_SIG[4] after a core reset");
+    wait_intake("after a core reset");
+    void'(u_hub.send(ra, span | 36'd20));
+    wait_idle("after a core reset");
+    check_counters("after a core reset");
+  endtask
+
+  // ---------------------------------------------------------------- JOINS AND FILLS
+
+  task automatic test_joins();
+    counts_t prior;
+    longint joins_before;
+    longint joins_after;
+    int tags[$];
+    int tag;
+    int r;
+    bit [35:0] span;
+    bit [35:0] spans[$];
+
+    host_plain();
+
+    // cold bursts of eight, one per kind of region: one read of each level above the leaf
+    for (int kind = 0; kind < 4; kind++) begin
+      bit page_2m = kind[1];
+      bit levels3 = kind[0];
+      r = 40 + kind;
+      span = levels3 ? vpn_of(0, 9, 9, 0) : vpn_of(9, 9, 9, 0);
+      tables.region(r, 1, page_2m, levels3, 2'b11);
+      for (int j = 0; j < 8; j++)
+        if (page_2m)
+          tables.map_random(r, span | 36'((j + 1) << 9));
+        else
+          tables.map_random(r, span | 36'(j));
+      snapshot(prior);
+      read_joins(joins_before);
+      @(negedge clk_core);
+      for (int j = 0; j < 8; j++)
+        void'(u_hub.send(r, page_2m ? span | 36'((j + 1) << 9) | 36'(j) : span | 36'(j)));
+      wait_idle("cold burst");
+      expect_reads(prior, $sformatf("cold burst of 8 (2 MB %0d, three levels %0d)", page_2m, levels3),
+                   1, levels3 ? 0 : 1, 1, page_2m ? 0 : 1, 8);
+      read_joins(joins_after);
+      if (joins_after - joins_before < 7)
+        fail($sformatf("cold burst of 8: JOINS rose by %0d, expected at least 7", joins_after - joins_before));
+    end
+
+    // O2: bursts of 2 to 8 joins, with one more miss in each cycle around the walk's resolution
+    r = 45;
+    spans = '{vpn_of(2, 2, 0, 0)};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    void'(u_hub.send(r, vpn_of(2, 2, 0, 1)));
+    wait_idle("join warm-up");
+    for (int k = -4; k <= 14; k++) begin
+      int n = 2 + (k + 4) % 7;
+      bit [63:0] l2_line;
+      int reads_before;
+      longint ar_cycle;
+      longint target;
+      int late;
+      int waited = 0;
+      span = vpn_of(2, 2, 20 + k + 4, 0);
+      tables.map_table(r, span);
+      l2_line = line_of(tables.entry_address(r, span, 2));
+      reads_before = u_host.reads_of(l2_line);
+      snapshot(prior);
+      read_joins(joins_before);
+      @(negedge clk_core);
+      for (int j = 0; j < n; j++)
+        void'(u_hub.send(r, span | 36'(j)));
+      while (u_host.reads_of(l2_line) == reads_before && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      ar_cycle = u_host.last_ar_cycle[l2_line];
+      target = ar_cycle + u_host.latency + 1 + k;    // last beat of the level-2 line, plus k
+      while (cycle < target - 1)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      late = u_hub.send(r, span | 36'(100));
+      wait_idle("joins around resolution");
+      expect_reads(prior, $sformatf("burst of %0d and one miss %0d cycles from the last level-2 beat", n, k), 0, 0, 0, 1, n + 1);
+      read_joins(joins_after);
+      if (joins_after - joins_before < n - 1 || joins_after - joins_before > n)
+        fail($sformatf("burst of %0d: JOINS rose by %0d, expected %0d or %0d", n, joins_after - joins_before, n - 1, n));
+      if (u_hub.accepted_at.exists(late) && u_host.last_beat_cycle.exists(l2_line) && u_hub.accepted_at[late] - u_host.last_beat_cycle[l2_line] != k)
+        note($sformatf("late miss accepted %0d cycles from the last level-2 beat, aimed at %0d",
+                       u_hub.accepted_at[late] - u_host.last_beat_cycle[l2_line], k));
+    end
+
+    // O3: walks filling one set and one key after a flush, then lookups that must hit
+    begin
+      bit [35:0] first_pass[$];
+      int keys;
+      r = 46;
+      tables.region(r, 1, 0, 0, 2'b11);
+      for (int i = 0; i < 40; i++)
+        first_pass.push_back(vpn_of(1 + random.range(500), random.range(512), random.range(512), 0));
+      for (int i = 0; i < 8; i++) begin
+        bit [35:0] base = vpn_of(1 + random.range(500), random.range(512), 0, 0);
+        first_pass.push_back(base | vpn_of(0, 0, 2 * i + 1, 0));
+        first_pass.push_back(base | vpn_of(0, 0, 2 * i + 2, 0));
+      end
+      foreach (first_pass[i]) begin
+        tables.map_random(r, first_pass[i] | 36'd1);
+        tables.map_random(r, first_pass[i] | 36'd2);
+      end
+      keys = first_pass.size();
+      command(OP_FLUSH, 0, "FLUSH before fills");
+      @(negedge clk_core);
+      foreach (first_pass[i])
+        void'(u_hub.send(r, first_pass[i] | 36'd1));
+      wait_idle("concurrent fills");
+      snapshot(prior);
+      @(negedge clk_core);
+      foreach (first_pass[i])
+        void'(u_hub.send(r, first_pass[i] | 36'd2));
+      wait_idle("lookups after concurrent fills");
+      expect_reads(prior, $sformatf("%0d lookups after %0d concurrent fills (Fills: each filled key hits)", keys, keys), 0, 0, 0, 0, keys);
+    end
+
+    // O4: consecutive misses to 2 MB pages of one 1 GB span of a 2 MB region
+    r = 47;
+    tables.region(r, 1, 1, 0, 2'b11);
+    for (int p = 1; p <= 7; p++) begin
+      tables.map_random(r, vpn_of(2, 3, p, 0));
+      tables.map_random(r, vpn_of(2, 4, p, 0));
+    end
+    snapshot(prior);
+    read_joins(joins_before);
+    @(negedge clk_core);
+    for (int p = 1; p <= 3; p++)
+      void'(u_hub.send(r, vpn_of(2, 3, p, p)));
+    wait_idle("2 MB pages, cold context");
+    expect_reads(prior, "three 2 MB pages of one cold span and cold context", 1, 1, 1, 0, 3);
+    snapshot(prior);
+    read_joins(joins_before);
+    @(negedge clk_core);
+    for (int p = 1; p <= 3; p++)
+      void'(u_hub.send(r, vpn_of(2, 4, p, p)));
+    wait_idle("2 MB pages, cold span");
+    expect_reads(prior, "three 2 MB pages of one cold span", 0, 1, 1, 0, 3);
+    read_joins(joins_after);
+    if (joins_after - joins_before != 2)
+      fail($sformatf("three 2 MB pages of one cold span: JOINS rose by %0d, expected 2", joins_after - joins_before));
+    snapshot(prior);
+    read_joins(joins_before);
+    @(negedge clk_core);
+    for (int p = 4; p <= 7; p++)
+      void'(u_hub.send(r, vpn_of(2, 3, p, 0)));
+    wait_idle("2 MB pages, upper hit");
+    expect_reads(prior, "four 2 MB pages after an upper hit", 0, 0, 0, 0, 4);
+    read_joins(joins_after);
+    if (joins_after != joins_before)
+      fail($sformatf("2 MB region upper hits: JOINS rose by %0d; they never join", joins_after - joins_before));
+
+    // O4 with the context being fetched: 2 MB region, then 4 KB region
+    r = 48;
+    tables.region(r, 1, 1, 0, 2'b11);
+    for (int p = 0; p <= 3; p++) begin
+      tables.map_random(r, vpn_of(5, 1, p, 0));
+      tables.map_random(r, vpn_of(5, 2, p, 0));
+    end
+    snapshot(prior);
+    @(negedge clk_core);
+    void'(u_hub.send(r, vpn_of(5, 1, 0, 0)));
+    for (int p = 1; p <= 3; p++)
+      void'(u_hub.send(r, vpn_of(5, 2, p, 0)));
+    wait_idle("2 MB pages while the context is fetched");
+    expect_reads(prior, "2 MB pages of two spans while the context is fetched", 1, 2, 2, 0, 4);
+    r = 49;
+    spans = '{vpn_of(1, 1, 1, 0), vpn_of(1, 1, 2, 0)};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    snapshot(prior);
+    @(negedge clk_core);
+    void'(u_hub.send(r, vpn_of(1, 1, 1, 0)));
+    for (int p = 1; p <= 3; p++)
+      void'(u_hub.send(r, vpn_of(1, 1, 2, p)));
+    wait_idle("4 KB pages while the context is fetched");
+    expect_reads(prior, "4 KB pages of two 2 MB spans while the context is fetched", 1, 2, 2, 2, 4);
+
+    // (b) a full table: every walk carries two waiters
+    r = 50;
+    tables.region(r, 1, 0, 0, 2'b11);
+    tables.map_random(r, vpn_of(3, 3, 0, 1));
+    void'(u_hub.send(r, vpn_of(3, 3, 0, 1)));
+    wait_idle("full table warm-up");
+    for (int s = 1; s <= walks; s++)
+      for (int j = 1; j <= 3; j++)
+        tables.map_random(r, vpn_of(3, 3, s, j));
+    snapshot(prior);
+    @(negedge clk_core);
+    for (int s = 1; s <= walks; s++)
+      for (int j = 1; j <= 3; j++)
+        void'(u_hub.send(r, vpn_of(3, 3, s, j)));
+    wait_idle("full walk table", 40000);
+    expect_reads(prior, $sformatf("%0d cold spans with two waiters each", walks), 0, 0, 0, walks, 3 * walks);
+
+    // the same with back-pressure and a reordering host
+    host_rough();
+    for (int s = 1; s <= walks; s++)
+      for (int j = 1; j <= 3; j++)
+        tables.map_random(r, vpn_of(3, 4, s, j));
+    void'(u_hub.send(r, vpn_of(3, 4, 0, 1)));
+    wait_idle("full table warm-up");
+    snapshot(prior);
+    @(negedge clk_core);
+    for (int s = 1; s <= walks; s++)
+      for (int j = 1; j <= 3; j++)
+        void'(u_hub.send(r, vpn_of(3, 4, s, j)));
+    wait_idle("full walk table under back-pressure", 40000);
+    expect_reads(prior, "full walk table under back-pressure", 0, 0, 0, walks, 3 * walks);
+    host_plain();
+    check_counters("joins");
+  endtask
+
+  // ---------------------------------------------------------------- FAULTS AND HOST ERRORS
+
+  task automatic test_faults();
+    counts_t prior;
+    int r;
+    int tags[$];
+    bit [35:0] span;
+    bit [35:0] spans[$];
+    int error_regions[$];
+    bit [35:0] error_vpns[$];
+    bit [63:0] error_lines[$];
+
+    host_plain();
+
+    // REGION_INVALID is never cached
+    r = 51;
+    tables.region(r, 0, 0, 0, 2'b11);
+    for (int i = 0; i < 2; i++) begin
+      snapshot(prior);
+      void'(u_hub.send(r, vpn_of(1, 1, 1, i)));
+      wait_idle("invalid context");
+      expect_reads(prior, "miss to an invalid context", 1, 0, 0, 0, 0);
+    end
+    @(negedge clk_core);
+    for (int i = 0; i < 3; i++)
+      void'(u_hub.send(r, vpn_of(1, 1, 1, i)));
+    wait_idle("burst to an invalid context");
+
+    // NOT_PRESENT at each level of a four-level 4 KB region, twice each
+    r = 52;
+    tables.region(r, 1, 0, 0, 2'b11);
+    tables.unmap(r, vpn_of(1, 0, 0, 0), 4);
+    tables.unmap(r, vpn_of(2, 1, 0, 0), 3);
+    tables.unmap(r, vpn_of(3, 1, 1, 0), 2);
+    tables.map_table(r, vpn_of(4, 1, 1, 0));
+    tables.unmap(r, vpn_of(4, 1, 1, 5), 1);
+    void'(u_hub.send(r, vpn_of(4, 1, 1, 6)));
+    wait_idle("fault warm-up");
+    for (int i = 0; i < 2; i++) begin
+      snapshot(prior);
+      void'(u_hub.send(r, vpn_of(1, 0, 0, i)));
+      wait_idle("level-4 entry not present");
+      expect_reads(prior, "level-4 entry not present", 0, 1, 0, 0, 0);
+      snapshot(prior);
+      void'(u_hub.send(r, vpn_of(2, 1, 0, i)));
+      wait_idle("level-3 entry not present");
+      expect_reads(prior, "level-3 entry not present", 0, 1, 1, 0, 0);
+      snapshot(prior);
+      void'(u_hub.send(r, vpn_of(3, 1, 1, i)));
+      wait_idle("level-2 entry not present");
+      expect_reads(prior, "level-2 entry not present", 0, i == 0 ? 1 : 0, i == 0 ? 1 : 0, 1, 0);
+      snapshot(prior);
+      void'(u_hub.send(r, vpn_of(4, 1, 1, 5)));
+      wait_idle("leaf entry not present");
+      expect_reads(prior, "leaf entry not present", 0, 0, 0, 0, 1);
+    end
+
+    // joined misses of a walk that faults are walked again on their own
+    @(negedge clk_core);
+    for (int i = 0; i < 3; i++)
+      void'(u_hub.send(r, vpn_of(3, 1, 1, 10 + i)));
+    @(negedge clk_core);
+    for (int i = 0; i < 3; i++)
+      void'(u_hub.send(r, vpn_of(2, 1, 0, 10 + i)));
+    wait_idle("joined misses of faulting walks");
+
+    // three-level 2 MB region: level 3 and leaf not present
+    r = 53;
+    tables.region(r, 1, 1, 1, 2'b01);
+    tables.unmap(r, vpn_of(0, 2, 0, 0), 3);
+    tables.map_random(r, vpn_of(0, 3, 4, 0));
+    tables.unmap(r, vpn_of(0, 3, 5, 0), 2);
+    snapshot(prior);
+    void'(u_hub.send(r, vpn_of(0, 2, 7, 7)));
+    wait_idle("three-level level-3 not present");
+    expect_reads(prior, "three-level 2 MB region, level 3 not present", 1, 0, 1, 0, 0);
+    snapshot(prior);
+    void'(u_hub.send(r, vpn_of(0, 3, 5, 1)));
+    wait_idle("three-level leaf not present");
+    expect_reads(prior, "three-level 2 MB region, leaf not present", 0, 0, 1, 0, 1);
+    snapshot(prior);
+    void'(u_hub.send(r, vpn_of(0, 3, 4, 1)));
+    wait_idle("three-level leaf present");
+    expect_reads(prior, "three-level 2 MB region, upper hit", 0, 0, 0, 0, 1);
+
+    // RANGE: the context is cached, the walk reads nothing more
+    r = 54;
+    spans = '{vpn_of(0, 1, 1, 0)};
+    region_with_spans(r, 0, 1, 2'b11, spans);
+    snapshot(prior);
+    void'(u_hub.send(r, vpn_of(3, 1, 1, 1)));
+    wait_idle("RANGE");
+    expect_reads(prior, "three-level region, VA[47:39] not zero", 1, 0, 0, 0, 0);
+    snapshot(prior);
+    void'(u_hub.send(r, vpn_of(256, 0, 0, 0)));
+    void'(u_hub.send(r, vpn_of(0, 1, 1, 1)));
+    wait_idle("RANGE with cached context");
+    expect_reads(prior, "RANGE with a cached context, and a good miss", 0, 0, 1, 1, 1);
+
+    // HOST_ERROR: each kind of bad line at each level, two misses each, all at once
+    for (int level = 0; level <= 5; level++)
+      for (int kind = ERR_SLVERR_FIRST; kind < ERRS; kind++) begin
+        bit [63:0] error_line;
+        r = 200 + 4 * (level * 5 + kind - 1);    // contexts in lines of their own
+        if (level == 5) begin
+          tables.region(r, 1, 1, 0, 2'b11);
+          span = vpn_of(7, 7, 7, 0);
+          tables.map_random(r, span);
+          error_line = line_of(tables.leaf_address(r, span));
+        end else begin
+          tables.region(r, 1, 0, 0, 2'b11);
+          span = vpn_of(7, 7, 7, 0);
+          tables.map_table(r, span);
+          error_line = level == 0 ? line_of(tables.context_address(r)) : line_of(tables.entry_address(r, span, 5 - level));
+        end
+        image.set_error(error_line, kind);
+        error_regions.push_back(r);
+        error_vpns.push_back(span);
+        error_lines.push_back(error_line);
+      end
+    host_rough();
+    u_host.inject_stray();
+    @(negedge clk_core);
+    foreach (error_regions[i]) begin
+      void'(u_hub.send(error_regions[i], error_vpns[i] | 36'd1));
+      void'(u_hub.send(error_regions[i], error_vpns[i] | 36'd2));
+    end
+    u_host.inject_stray();
+    wait_idle("host errors");
+    check_counters("host errors");
+
+    // the bad lines were never cached: cleared, the same misses translate
+    foreach (error_lines[i])
+      image.set_error(error_lines[i], ERR_NONE);
+    @(negedge clk_core);
+    foreach (error_regions[i])
+      void'(u_hub.send(error_regions[i], error_vpns[i] | 36'd3));
+    u_host.inject_stray();
+    wait_idle("after host errors");
+
+    // mixed traffic of good and faulting regions under back-pressure
+    traffic_regions(140);
+    feed_add(51, vpn_of(1, 1, 1, 0), 36'h1FF);
+    feed_add(52, vpn_of(2, 1, 0, 0), 36'h1FF);
+    feed_add(53, vpn_of(0, 3, 5, 0), 36'h1FF);
+    u_host.ar_stall_pct = 50;
+    u_hub.rsp_ready_pct = 40;
+    u_host.jitter = 64;
+    u_host.beat_gap = 2;
+    image.set_error(line_of(tables.entry_address(140, vpn_of(1, 1, 2, 0), 2)), ERR_LONG);
+    feeding = 1;
+    core_cycles(1000);
+    u_host.inject_stray();
+    core_cycles(2000);
+    feeding = 0;
+    wait_idle("faults under back-pressure");
+    check_counters("faults");
+    host_plain();
+  endtask
+
+  // ---------------------------------------------------------------- REGISTERS AND COMMANDS
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] unlisted[$] = '{12'h004, 12'h01C, 12'h030, 12'h03C, 12'h098, 12'h0FC, 12'h118, 12'h200, 12'hFFC};
+
+    reg_expect(REG_ID, 32'h0000_0100 | 32'(walks), "ID");
+    reg_expect(REG_STATUS, 32'h0000_0006, "STATUS after LOAD (loaded, intake_open)");
+    reg_expect(REG_CTX_BASE_LO, {BASE[31:4], 4'h0}, "CTX_BASE_LO");
+    reg_expect(REG_CTX_BASE_HI, {12'h0, BASE[51:32]}, "CTX_BASE_HI");
+    reg_expect(REG_AXI_ATTR, {25'h0, ATTR}, "AXI_ATTR");
+    reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS at reset");
+    reg_expect(REG_BIST_FAIL_MAP, 32'h0, "BIST_FAIL_MAP at reset");
+    reg_expect(REG_BIST_CYCLES, 32'h0, "BIST_CYCLES at reset");
+    for (int i = 0; i < 22; i++)
+      reg_expect(REG_BIST_SIG + 12'(4 * i), 32'h0, $sformatf("BIST_SIG[%0d] at reset", i));
+    reg_expect(REG_MISSES, 32'h0, "MISSES at reset");
+    reg_expect(REG_STRAY_BEATS, 32'h0, "STRAY_BEATS at reset");
+
+    // widths
+    reg_write(REG_CTX_BASE_LO, 32'hFFFF_FFFF);
+    reg_expect(REG_CTX_BASE_LO, 32'hFFFF_FFF0, "CTX_BASE_LO bits 3:0 read 0");
+    reg_write(REG_CTX_BASE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_CTX_BASE_HI, 32'h000F_FFFF, "CTX_BASE_HI holds bits 51:32");
+    reg_write(REG_AXI_ATTR, 32'hFFFF_FFFF);
+    reg_expect(REG_AXI_ATTR, 32'h0000_007F, "AXI_ATTR holds [6:0]");
+
+    // byte strobes
+    reg_write(REG_CTX_BASE_LO, 32'h1234_5670);
+    reg_write(REG_CTX_BASE_LO, 32'hAABB_CCDD, 4'b0100);
+    reg_expect(REG_CTX_BASE_LO, 32'h12BB_5670, "CTX_BASE_LO after a write of byte 2");
+    reg_write(REG_CTX_BASE_HI, 32'h0000_0000);
+    reg_write(REG_CTX_BASE_HI, 32'hFFFF_FFFF, 4'b0010);
+    reg_expect(REG_CTX_BASE_HI, 32'h0000_FF00, "CTX_BASE_HI after a write of byte 1");
+    reg_write(REG_AXI_ATTR, 32'h0000_0000);
+    reg_write(REG_AXI_ATTR, 32'h0000_00FF, 4'b1110);
+    reg_expect(REG_AXI_ATTR, 32'h0000_0000, "AXI_ATTR after a write without byte 0");
+
+    // unlisted addresses and read-only registers
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, "unlisted address reads 0");
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h0000_0100 | 32'(walks), "ID after a write");
+    reg_write(REG_MISSES, 32'h1234);
+    reg_expect(REG_MISSES, 32'h0, "MISSES after a write");
+    reg_write(REG_BIST_SIG, 32'h1234);
+    reg_expect(REG_BIST_SIG, 32'h0, "BIST_SIG[0] after a write");
+    reg_write(REG_STATUS, 32'hFFFF_FEFF);
+    reg_expect(REG_STATUS, 32'h0000_0006, "STATUS after a write of its read-only bits");
+
+    // the core keeps its copy until LOAD
+    tables.region(99, 1, 0, 0, 2'b11);
+    tables.map_table(99, vpn_of(1, 2, 3, 0));
+    void'(u_hub.send(99, vpn_of(1, 2, 3, 4)));
+    wait_idle("miss with changed but not loaded registers");
+    write_settings(BASE, ATTR);
+    check_counters("registers");
+  endtask
+
+  // Waits, polling STATUS, for the command to end; returns clk_ctrl cycles from the write.
+  task automatic timed_command(int op, int region, string what, output int ctrl_length);
+    longint start;
+    bit [31:0] status;
+    reg_write(REG_CMD, {7'h0, 9'(region), 13'h0, 3'(op)});
+    start = ctrl_cycle;
+    reg_read(REG_STATUS, status);
+    if (!status[ST_CMD_BUSY] && op != OP_LOAD)
+      fail($sformatf("%s: STATUS.cmd_busy 0 right after the write; it rises with the write", what));
+    if (status[ST_INTAKE_OPEN] && op != OP_LOAD)
+      fail($sformatf("%s: STATUS.intake_open 1 while the command runs", what));
+    wait_command(what, status);
+    ctrl_length = int'(ctrl_cycle - start);
+  endtask
+
+  bit [35:0] probe_span;
+
+  // A miss to a three-level region outside its range: context read, or nothing if cached.
+  task automatic range_probe(int region, int expected_context_reads, string what);
+    counts_t prior;
+    snapshot(prior);
+    void'(u_hub.send(region, vpn_of(1, 0, 0, 0)));
+    wait_idle(what);
+    expect_reads(prior, what, expected_context_reads, 0, 0, 0, 0);
+  endtask
+
+  // Control reset a given number of clk_ctrl cycles after a command write is taken.
+  bit reset_done;
+
+  task automatic command_with_ctrl_reset(int op, int region, int offset);
+    bit ok;
+    longint writes_before;
+    reset_done = 0;
+    fork
+      begin
+        u_axil.write(REG_CMD, {7'h0, 9'(region), 13'h0, 3'(op)}, 4'hF, ok);
+      end
+      begin
+        if (offset <= 0) begin
+          // reset seen at the edge that would take the write
+          @(posedge clk_ctrl);
+          @(negedge clk_core);
+          rst_ctrl_n = 0;
+        end else begin
+          longint write_edge;
+          writes_before = u_axil.last_write_cycle;
+          while (u_axil.last_write_cycle == writes_before)
+            @(negedge clk_core);
+          write_edge = u_axil.last_write_cycle;
+          while (cycle < write_edge + 2 * offset - 1)
+            @(posedge clk_core);
+          @(negedge clk_core);
+          rst_ctrl_n = 0;
+        end
+        ctrl_cycles(2);
+        @(negedge clk_core);
+        rst_ctrl_n = 1;
+        reset_done = 1;
+      end
+    join
+  endtask
+
+  task automatic test_commands();
+    counts_t prior;
+    bit [31:0] status;
+    int length;
+    int flush_length;
+    int invalidate_length;
+    int tag;
+    int r;
+    bit [35:0] span;
+    bit [35:0] spans[$];
+    ptw_tables tables_alt;
+
+    host_plain();
+    test_registers();
+
+    // LOAD of another base and attributes
+    tables_alt = new(image, BASE_ALT, TABLES + 64'h0000_0010_0000_0000, 64'(seed) * 13 + 5);
+    tables_alt.region(100, 1, 0, 1, 2'b10);
+    tables_alt.map_table(100, vpn_of(0, 2, 2, 0));
+    write_settings(BASE_ALT, ATTR_ALT);
+    command(OP_LOAD, 0, "LOAD of another base");
+    u_hub.ctx_base = BASE_ALT;
+    u_host.expect_cache = ATTR_ALT[3:0];
+    u_host.expect_prot = ATTR_ALT[6:4];
+    snapshot(prior);
+    void'(u_hub.send(100, vpn_of(0, 2, 2, 9)));
+    void'(u_hub.send(101, vpn_of(0, 2, 2, 9)));
+    wait_idle("after LOAD of another base");
+    expect_reads(prior, "misses after LOAD of another base", 1, 0, 1, 1, 1);
+    load(BASE, ATTR);
+    command(OP_FLUSH, 0, "FLUSH after the base change");
+
+    // overrun: a write to CMD while busy is ignored and flagged
+    reg_write(REG_AXI_ATTR, {25'h0, ATTR_ALT});
+    reg_write(REG_CMD, OP_FLUSH);
+    reg_write(REG_CMD, OP_LOAD);
+    wait_command("FLUSH with an overrun", status);
+    if (!status[ST_CMD_OVERRUN])
+      fail("write to CMD while cmd_busy: STATUS.cmd_overrun not set");
+    reg_write(REG_STATUS, 32'h0000_0100);
+    reg_read(REG_STATUS, status);
+    if (status[ST_CMD_OVERRUN])
+      fail("STATUS.cmd_overrun not cleared by writing 1");
+    r = 102;
+    spans = '{vpn_of(1, 1, 1, 0)};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    void'(u_hub.send(r, vpn_of(1, 1, 1, 1)));     // AR attributes must still be the loaded ones
+    wait_idle("after the ignored LOAD");
+    write_settings(BASE, ATTR);
+
+    // command lengths from idle
+    timed_command(OP_FLUSH, 0, "FLUSH from idle", flush_length);
+    timed_command(OP_INVALIDATE, 5, "INVALIDATE from idle", invalidate_length);
+    $display("FLUSH %0d and INVALIDATE %0d clk_ctrl cycles from the write to cmd_busy low", flush_length, invalidate_length);
+
+    // FLUSH and INVALIDATE in mid-traffic, with tables of an idle region changed
+    traffic_regions(104);
+    r = 110;
+    span = vpn_of(6, 6, 6, 0);
+    spans = '{span};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    void'(u_hub.send(r, span | 36'd1));
+    void'(u_hub.send(104, vpn_of(1, 1, 0, 1)));
+    wait_idle("command warm-up");
+    host_rough();
+    feeding = 1;
+    core_cycles(600);
+    tables.set_rights(r, 2'b01);
+    tables.reroute(r, span, 3);
+    timed_command(OP_FLUSH, 0, "FLUSH in mid-traffic", length);
+    tag = u_hub.send(r, span | 36'd2);
+    core_cycles(600);
+    feeding = 0;
+    wait_idle("FLUSH in mid-traffic");
+    host_plain();
+    check_counters("FLUSH in mid-traffic");
+
+    feeding = 1;
+    core_cycles(600);
+    tables.set_rights(r, 2'b10);
+    tables.reroute(r, span, 4);
+    timed_command(OP_INVALIDATE, r, "INVALIDATE in mid-traffic", length);
+    tag = u_hub.send(r, span | 36'd3);
+    core_cycles(600);
+    feeding = 0;
+    wait_idle("INVALIDATE in mid-traffic");
+    snapshot(prior);
+    void'(u_hub.send(104, vpn_of(1, 1, 0, 2)));
+    wait_idle("INVALIDATE leaves other regions");
+    expect_reads(prior, "miss to another region after INVALIDATE (its entries stay)", 0, 0, 0, 0, 1);
+    timed_command(OP_INVALIDATE, r, "INVALIDATE from idle", length);
+    snapshot(prior);
+    void'(u_hub.send(r, span | 36'd4));
+    wait_idle("after INVALIDATE");
+    expect_reads(prior, "first miss to an invalidated region", 1, 1, 1, 1, 1);
+    check_counters("INVALIDATE");
+
+    // (c) FLUSH written around a miss accepted on an idle block
+    r = 111;
+    tables.region(r, 1, 0, 0, 2'b11);
+    tables.map_table(r, vpn_of(1, 1, 0, 0));
+    void'(u_hub.send(r, vpn_of(1, 1, 0, 0)));
+    wait_idle("FLUSH around a miss warm-up");
+    for (int d = -3; d <= 4; d++) begin
+      longint edge_ctrl;
+      int miss_tag;
+      int actual;
+      bit ok;
+      span = vpn_of(1, 1, 10 + d + 3, 0);
+      tables.map_table(r, span);
+      core_cycles(10);
+      @(posedge clk_ctrl);
+      edge_ctrl = cycle;
+      fork
+        begin
+          ctrl_cycles(2);
+          @(negedge clk_core);
+          u_axil.write(REG_CMD, OP_FLUSH, 4'hF, ok);
+        end
+        begin
+          while (cycle < edge_ctrl + 6 - d)
+            @(posedge clk_core);
+          @(negedge clk_core);
+          miss_tag = u_hub.send(r, span | 36'd1);
+        end
+      join
+      wait_command("FLUSH around a miss", status);
+      wait_idle("FLUSH around a miss");
+      actual = u_hub.accepted_at.exists(miss_tag) ? int'(u_axil.last_write_cycle - u_hub.accepted_at[miss_tag]) : 999;
+      if (d >= 1) begin
+        snapshot(prior);
+        void'(u_hub.send(r, span | 36'd2));
+        wait_idle("after FLUSH around a miss");
+        expect_reads(prior, $sformatf("miss after a FLUSH written %0d cycles after a cold miss", actual), 1, 1, 1, 1, 1);
+      end else
+        note($sformatf("FLUSH written %0d cycles after the miss was accepted", actual));
+    end
+
+    // L3: control reset in each cycle of a FLUSH and of an INVALIDATE, then a FLUSH that must run
+    tables.region(112, 1, 0, 1, 2'b11);
+    tables.region(116, 1, 1, 1, 2'b11);
+    for (int pass = 0; pass < 2; pass++) begin
+      int op = pass == 0 ? OP_FLUSH : OP_INVALIDATE;
+      int last = (pass == 0 ? flush_length : invalidate_length) + 6;
+      for (int offset = 0; offset <= last; offset += (offset < 12 || offset > last - 14) ? 1 : l3_stride) begin
+        bit [31:0] id;
+        bit ok;
+        range_probe(112, -1, "warm context");
+        range_probe(116, -1, "warm context");
+        command_with_ctrl_reset(op, 112, offset);
+        u_axil.read(REG_ID, id, ok, 1);
+        write_settings(BASE, ATTR);
+        command(OP_FLUSH, 0, $sformatf("FLUSH after a control reset %0d cycles into %s", offset, op == OP_FLUSH ? "FLUSH" : "INVALIDATE"));
+        wait_intake("after the command");
+        range_probe(112, 1, $sformatf("context of region 112 after a FLUSH behind a reset %0d cycles into op %0d", offset, op));
+        range_probe(116, 1, $sformatf("context of region 116 after a FLUSH behind a reset %0d cycles into op %0d", offset, op));
+      end
+    end
+    check_counters("commands");
+  endtask
+
+  int l3_stride;
+
+  // ---------------------------------------------------------------- RESETS
+
+  // First edge with miss_ready high from now on.
+  task automatic first_ready(output longint ready_edge, input int limit);
+    int waited = 0;
+    ready_edge = -1;
+    while (waited < limit) begin
+      @(posedge clk_core);
+      if (miss_ready) begin
+        ready_edge = cycle;
+        return;
+      end
+      waited++;
+    end
+  endtask
+
+  task automatic test_resets();
+    counts_t prior;
+    bit [31:0] value;
+    bit [31:0] id;
+    bit ok;
+    longint released_at;
+    longint ready;
+    int r = 138;
+    bit [35:0] span = vpn_of(3, 1, 4, 0);
+    bit [35:0] spans[$];
+    int tag;
+
+    host_plain();
+    traffic_regions(130);
+    spans = '{span};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    void'(u_hub.send(r, span | 36'd1));
+    wait_idle("reset warm-up");
+
+    // core reset alone in mid-traffic; a miss in the first cycle after it (a, L5)
+    host_rough();
+    feeding = 1;
+    core_cycles(700);
+    feeding = 0;
+    @(negedge clk_core);
+    rst_core_n = 0;
+    core_cycles(4);
+    tag = u_hub.send(r, span | 36'd2);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    released_at = cycle + 1;
+    snapshot(prior);
+    first_ready(ready, 3000);
+    if (ready < 0)
+      fail("miss_ready did not rise after a core reset alone (the control side reissues LOAD)");
+    else if (ready - released_at < 256)
+      fail($sformatf("miss_ready high %0d cycles after a core reset; the init sweep takes 256 cycles", ready - released_at));
+    wait_idle("first miss after a core reset");
+    expect_reads(prior, "first miss after a core reset (context fetched at CTX_BASE + 16 * region)", 1, 1, 1, 1, 1);
+    if (u_host.reads_of(tables.context_address(r)) < 2)
+      fail("first miss after a core reset did not read its context at CTX_BASE + 16 * region");
+    feeding = 1;
+    core_cycles(800);
+    feeding = 0;
+    wait_idle("traffic after a core reset");
+    check_counters("after a core reset alone");
+
+    // long core reset: the register port works, loaded reads 0, counters are cleared
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 0;
+        core_cycles(60);
+        @(negedge clk_core);
+        rst_core_n = 1;
+      end
+      begin
+        ctrl_cycles(4);
+        reg_read(REG_STATUS, value);
+        if (value[ST_LOADED] || value[ST_INTAKE_OPEN])
+          fail($sformatf("STATUS 0x%08h during a core reset; loaded and intake_open must read 0", value));
+        reg_expect(REG_MISSES, 32'h0, "MISSES during a core reset");
+        reg_expect(REG_ID, 32'h0000_0100 | 32'(walks), "ID during a core reset");
+      end
+    join
+    u_axil.read(REG_STATUS, value, ok);
+    wait_intake("after a long core reset");
+    check_counters("after a long core reset");
+
+    // L2: control reset alone in mid-traffic; first-cycle read, then first-cycle write
+    feeding = 1;
+    core_cycles(500);
+    ctrl_reset(2);
+    u_axil.read(REG_ID, id, ok, 1);
+    if (id != (32'h0000_0100 | 32'(walks)))
+      fail($sformatf("ID read in the first cycle after a control reset: 0x%08h", id));
+    reg_expect(REG_CTX_BASE_LO, 32'h0, "CTX_BASE_LO after a control reset");
+    reg_expect(REG_CTX_BASE_HI, 32'h0, "CTX_BASE_HI after a control reset");
+    reg_expect(REG_AXI_ATTR, 32'h3, "AXI_ATTR after a control reset");
+    reg_read(REG_STATUS, value);
+    if (!value[ST_LOADED])
+      fail($sformatf("STATUS 0x%08h after a control reset alone; the core still holds its settings", value));
+    core_cycles(500);
+    ctrl_reset(2);
+    u_axil.write(REG_CTX_BASE_LO, {BASE[31:4], 4'h0}, 4'hF, ok, 1);
+    reg_write(REG_CTX_BASE_HI, {12'h0, BASE[51:32]});
+    reg_write(REG_AXI_ATTR, {25'h0, ATTR});
+    command(OP_LOAD, 0, "LOAD in mid-traffic after a control reset");
+    core_cycles(500);
+    feeding = 0;
+    wait_idle("traffic across control resets");
+    check_counters("after control resets alone");
+
+    // both together in mid-traffic with random inputs: nothing runs until software loads
+    feeding = 1;
+    core_cycles(500);
+    feeding = 0;
+    both_reset(1);
+    released_at = cycle + 1;
+    feeding = 1;
+    u_axil.read(REG_ID, id, ok, 1);
+    core_cycles(600);
+    if (last_miss_ready_cycle >= released_at)
+      fail($sformatf("miss_ready high @%0d after both resets, before any LOAD", last_miss_ready_cycle));
+    load(BASE, ATTR);
+    wait_intake("after both resets");
+    core_cycles(600);
+    feeding = 0;
+    wait_idle("traffic after both resets");
+    check_counters("after both resets");
+
+    // L1: core reset in each cycle of a burst with a gap between its beats; a stray beat after it
+    u_host.beat_gap = 2;
+    u_host.shuffle = 0;
+    u_host.jitter = 0;
+    for (int k = 0; k <= 4; k++) begin
+      longint first_beat;
+      int waited = 0;
+      feeding = 1;
+      core_cycles(500);
+      feeding = 0;
+      while (!(u_host.next_first && u_host.next_rvalid) && waited < 3000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      first_beat = cycle;
+      repeat (k) @(negedge clk_core);
+      rst_core_n = 0;
+      core_cycles(4);
+      @(negedge clk_core);
+      rst_core_n = 1;
+      note($sformatf("core reset %0d edges after the first beat of a line was presented (%0d reads live)", k, u_host.outstanding()));
+      u_host.inject_stray();
+      wait_intake($sformatf("after a core reset %0d cycles into a burst", k));
+      feeding = 1;
+      core_cycles(700);
+      feeding = 0;
+      wait_idle("traffic after a core reset in a burst");
+      check_counters($sformatf("after a core reset %0d cycles into a burst", k));
+    end
+    host_plain();
+  endtask
+
+  // ---------------------------------------------------------------- CLOCK CROSSINGS
+
+  task automatic crossing_probe(string what);
+    wait_intake(what);
+    void'(u_hub.send(150, vpn_of(0, 1, $urandom_range(63), $urandom_range(511))));
+    wait_idle(what);
+  endtask
+
+  task automatic core_reset_after_write(int op, int offset, string what);
+    bit ok;
+    longint writes_before = u_axil.last_write_cycle;
+    fork
+      u_axil.write(REG_CMD, op, 4'hF, ok);
+      begin
+        while (u_axil.last_write_cycle == writes_before)
+          @(negedge clk_core);
+        while (cycle < u_axil.last_write_cycle + offset - 1)
+          @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 0;
+        core_cycles(4);
+        @(negedge clk_core);
+        rst_core_n = 1;
+      end
+    join
+  endtask
+
+  task automatic test_crossing();
+    bit [31:0] status;
+    bit [31:0] id;
+    bit ok;
+    int load_length;
+    int flush_length;
+
+    host_plain();
+    tables.region(150, 1, 1, 1, 2'b11);
+    for (int p = 0; p < 64; p++)
+      tables.map_random(150, vpn_of(0, 1, p, 0));
+    crossing_probe("crossing warm-up");
+    timed_command(OP_LOAD, 0, "LOAD", load_length);
+    timed_command(OP_FLUSH, 0, "FLUSH", flush_length);
+
+    // control reset in each clk_ctrl cycle of a LOAD
+    for (int offset = 0; offset <= load_length + 6; offset++) begin
+      command_with_ctrl_reset(OP_LOAD, 0, offset);
+      u_axil.read(REG_ID, id, ok, 1);
+      if (id != (32'h0000_0100 | 32'(walks)))
+        fail($sformatf("ID read in the first cycle after a control reset %0d cycles into LOAD: 0x%08h", offset, id));
+      write_settings(BASE, ATTR);
+      command(OP_LOAD, 0, $sformatf("LOAD after a control reset %0d cycles into LOAD", offset));
+      crossing_probe($sformatf("after a control reset %0d cycles into LOAD", offset));
+    end
+
+    // core reset in each clk_core cycle of a LOAD and of the start and end of a FLUSH
+    for (int offset = 0; offset <= 2 * load_length + 10; offset++) begin
+      core_reset_after_write(OP_LOAD, offset, "LOAD");
+      wait_command($sformatf("LOAD with a core reset %0d cycles after the write", offset), status);
+      crossing_probe($sformatf("after a core reset %0d cycles into LOAD", offset));
+    end
+    for (int offset = 0; offset <= 2 * flush_length + 10; offset += (offset < 24 || offset > 2 * flush_length - 14) ? 1 : 9) begin
+      core_reset_after_write(OP_FLUSH, offset, "FLUSH");
+      wait_command($sformatf("FLUSH with a core reset %0d cycles after the write", offset), status);
+      crossing_probe($sformatf("after a core reset %0d cycles into FLUSH", offset));
+      command(OP_FLUSH, 0, $sformatf("FLUSH after a core reset %0d cycles into FLUSH", offset));
+      crossing_probe("after the next FLUSH");
+    end
+
+    // second core reset in each cycle of the automatic LOAD
+    for (int offset = 0; offset <= 24; offset++) begin
+      core_reset(4);
+      core_cycles(offset);
+      core_reset(4);
+      crossing_probe($sformatf("after a core reset %0d cycles after another", offset));
+    end
+
+    // control reset in each clk_ctrl cycle after a core reset, across the automatic LOAD
+    for (int offset = 0; offset <= 16; offset++) begin
+      core_reset(4);
+      ctrl_cycles(offset);
+      ctrl_reset(2);
+      u_axil.read(REG_ID, id, ok, 1);
+      write_settings(BASE, ATTR);
+      core_cycles(400);
+      reg_read(REG_STATUS, status);
+      if (!status[ST_LOADED])
+        command(OP_LOAD, 0, "LOAD after the automatic one was lost");
+      else
+        note($sformatf("control reset %0d cycles after a core reset: the automatic LOAD completed", offset));
+      crossing_probe($sformatf("after a control reset %0d cycles after a core reset", offset));
+    end
+    check_counters("crossing");
+  endtask
+
+  // ---------------------------------------------------------------- RANDOM
+
+  task automatic test_random();
+    int phases = 8;
+    bit [35:0] spans[$];
+    traffic_regions(160);
+
+    // cold spans with few pages make bursts that join
+    for (int s = 0; s < 12; s++) begin
+      bit [35:0] span = vpn_of(8 + s, random.range(512), random.range(512), 0);
+      tables.map_table(160, span);
+      feed_add(160, span, 36'h7);
+    end
+    tables.region(164, 0, 0, 0, 2'b11);
+    feed_add(164, vpn_of(0, 0, 0, 0), 36'hF_FFFF_FFFF);
+    image.set_error(line_of(tables.entry_address(161, vpn_of(2, 3, 40, 0), 2)), ERR_SLVERR_FIRST);
+
+    for (int phase = 0; phase < phases; phase++) begin
+      u_host.shuffle = 1'($urandom);
+      u_host.jitter = $urandom_range(64);
+      u_host.beat_gap = $urandom_range(2);
+      u_host.ar_stall_pct = $urandom_range(3) == 0 ? 0 : $urandom_range(60);
+      u_hub.rsp_ready_pct = 30 + $urandom_range(70);
+      u_hub.gap_pct = $urandom_range(70);
+      feed_depth = 1 + $urandom_range(7);
+      feeding = 1;
+      core_cycles(500 + $urandom_range(1000));
+      case ($urandom_range(4))
+        0: command(OP_FLUSH, 0, "FLUSH in random traffic");
+        1: command(OP_INVALIDATE, 160 + $urandom_range(3), "INVALIDATE in random traffic");
+        2: u_host.inject_stray();
+        default: ;
+      endcase
+      core_cycles(500 + $urandom_range(1000));
+      feeding = 0;
+      wait_idle($sformatf("random phase %0d", phase));
+      check_counters($sformatf("random phase %0d", phase));
+    end
+    host_plain();
+  endtask
+
+  // ---------------------------------------------------------------- DISPATCH
+
+  task automatic run_test();
+    l3_stride = 1;
+    void'($value$plusargs("l3_stride=%d", l3_stride));
+    case (test)
+      "workload": begin
+        max_cycles = 20000;
+        bring_up();
+        test_workload();
+      end
+      "latency": begin
+        max_cycles = 20000;
+        bring_up();
+        test_latency();
+      end
+      "bist": begin
+        max_cycles = 120000;
+        bring_up();
+        test_bist();
+      end
+      "joins": begin
+        max_cycles = 60000;
+        bring_up();
+        test_joins();
+      end
+      "faults": begin
+        max_cycles = 60000;
+        bring_up();
+        test_faults();
+      end
+      "commands": begin
+        max_cycles = 2000000;
+        bring_up();
+        test_commands();
+      end
+      "resets": begin
+        max_cycles = 100000;
+        bring_up();
+        test_resets();
+      end
+      "crossing": begin
+        max_cycles = 400000;
+        bring_up();
+        test_crossing();
+      end
+      "random": begin
+        max_cycles = 60000;
+        bring_up();
+        test_random();
+      end
+      default:
+        fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
