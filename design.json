@@ -5,7 +5,6 @@
     "rtl/ptw_core_pkg.sv",
     "rtl/ptw.sv",
     "rtl/ptw_bist_ctrl.sv",
-    "rtl/ptw_clock_gate.sv",
     "rtl/ptw_core.sv",
     "rtl/ptw_core_cmd.sv",
     "rtl/ptw_fifo.sv",

@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of the NIC. It takes th
 Design and units
 ----------------
 
-The top module ``ptw`` holds three parts. ``ptw_core`` and ``ptw_bist_ctrl`` run on ``clk_core`` under ``rst_core_n``, and ``ptw_regs`` runs on ``clk_ctrl`` under ``rst_ctrl_n``. Each macro sits in a wrapper that also holds its BIST collar, and each clock gate sits in ``ptw_clock_gate``. The only parameter is ``WALKS``, the number of concurrent walks, which is set between 56 and 64 (see `Throughput`_).
+The top module ``ptw`` holds three parts. ``ptw_core`` and ``ptw_bist_ctrl`` run on ``clk_core`` under ``rst_core_n``, and ``ptw_regs`` runs on ``clk_ctrl`` under ``rst_ctrl_n``. Each macro sits in a wrapper that also holds its BIST collar. The only parameter is ``WALKS``, the number of concurrent walks, which is set between 56 and 64 (see `Throughput`_).
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +214,7 @@ Clocks
 
 ``clk_core`` runs at 1.0 GHz. ``clk_ctrl`` runs at 500 MHz and is divided 2:1 from it and edge-aligned at the clock generator. Every path between the two is timed from one edge to the next, at 1 ns, with no multicycle path. Every core output read by ``ptw_regs`` comes from a flop, and the two trees are balanced to the same insertion delay. The register port and the BIST pins are registered on ``clk_ctrl`` at the boundary.
 
-Clock gates use the kit's ICG behind ``ptw_clock_gate``, with the test enable tied to ``scan_mode``. Their first use is the collar registers, which are idle outside a BIST run. No macro clock pin is gated.
+This version has no clock gates. The collar registers, idle outside a BIST run, are the first candidates; a gate would be the kit's ICG behind a wrapper with its test enable on ``scan_mode``, and no macro clock pin would be gated. ``scan_mode`` is therefore unread in the RTL for now.
 
 Resets
 ~~~~~~

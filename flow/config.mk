@@ -30,9 +30,8 @@ PTW_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fake
 export ADDITIONAL_LEFS = $(foreach m,$(PTW_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(PTW_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# The clock gate wrapper instantiates the RVT ICG and the port drivers
-# are the RVT BUFx2, so the RVT sequential and buffer views are read as
-# well. RVT stays out of mapping through DONT_USE_CELLS.
+# The port drivers are the RVT BUFx2, so the RVT buffer views are read as
+# well, with the RVT sequential view that the same library set needs. RVT stays out of mapping through DONT_USE_CELLS.
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz

@@ -11,7 +11,7 @@ NUM_CORES := 8
 
 # The platform's own DONT_USE_CELLS is assigned, not appended to, so the
 # list goes on make's command line. DFFHQx4 has no scan twin, and RVT
-# cells are read only for the clock gate and the port drivers.
+# cells are read only for the port drivers.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -198,22 +198,11 @@ module ptw_core_cmd (
     end
   end
 
-  // The bist_done pin is registered again on clk_ctrl, so after a run the
-  // intake stays shut for one more cycle. miss_ready then rises only after
-  // the pin shows the end of the run.
-  logic bist_end;
-  logic bist_settle;
-
-  assign bist_end = bist_running && state == FINISH;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bist_settle <= 1'b0;
       intake_open <= 1'b0;
     end else begin
-      bist_settle <= bist_end;
-      intake_open <= (loaded || (take && cmd_op == ptw_pkg::CMD_LOAD)) && state_next == IDLE
-                     && !bist_end && !bist_settle;
+      intake_open <= (loaded || (take && cmd_op == ptw_pkg::CMD_LOAD)) && state_next == IDLE;
     end
   end
 
