@@ -34,13 +34,13 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 23,023
      - `P2: placement with the port paths fixed <p2_port_paths.rst>`_
    * - B2
-     - bench on the RTL
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - bench and mutants on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - `B2: bench after the throughput and latency fixes <b2_bench.rst>`_
 
 Area is the flow's design area of cells and macros after placement.

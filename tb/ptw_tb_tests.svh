@@ -622,7 +622,10 @@
     for (int p = 1; p <= 3; p++)
       void'(u_hub.send(r, vpn_of(1, 1, 2, p)));
     wait_idle("4 KB pages while the context is fetched");
-    expect_reads(prior, "4 KB pages of two 2 MB spans while the context is fetched", 1, 2, 2, 2, 4);
+    // The misses to the second span join the context fetch on the region
+    // match and wait for that whole walk, which fills the upper level of the
+    // shared 1 GB span; so they read only their own 2 MB span's level 2.
+    expect_reads(prior, "4 KB pages of two 2 MB spans while the context is fetched", 1, 1, 1, 2, 4);
 
     // (b) a full table: every walk carries two waiters
     r = 50;
@@ -970,7 +973,9 @@
     void'(u_hub.send(100, vpn_of(0, 2, 2, 9)));
     void'(u_hub.send(101, vpn_of(0, 2, 2, 9)));
     wait_idle("after LOAD of another base");
-    expect_reads(prior, "misses after LOAD of another base", 1, 0, 1, 1, 1);
+    // Regions 100 and 101 share one context line, but misses join only within
+    // a region, so each reads the line.
+    expect_reads(prior, "misses after LOAD of another base", 2, 0, 1, 1, 1);
     load(BASE, ATTR);
     command(OP_FLUSH, 0, "FLUSH after the base change");
 
@@ -1148,9 +1153,11 @@
     @(negedge clk_core);
     rst_core_n = 0;
     core_cycles(4);
-    tag = u_hub.send(r, span | 36'd2);
     @(negedge clk_core);
     rst_core_n = 1;
+    // Offered in the first cycle after the reset, once the hub has stopped
+    // forgetting its queue at the reset edges.
+    tag = u_hub.send(r, span | 36'd2);
     released_at = cycle + 1;
     snapshot(prior);
     first_ready(ready, 3000);
