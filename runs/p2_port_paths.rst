@@ -1,7 +1,7 @@
 P2: placement with the port paths fixed
 =======================================
 
-Run P2 repeats run P1 (``make place``) with the core reset's input budget cut to 250 ps and the RTL of the bench fixes of run B2. It was made on the commit that adds this record. The BIST pins' output budget was lowered to 0.5 ns after this run (see below), so P2 still times them at 1.0 ns against the BIST results registered again on ``clk_ctrl``.
+Run P2 repeats run P1 (``make place``) with the core reset's input budget cut to 250 ps and the RTL of the bench fixes of run B2. It was made from the working tree between commits fe3b0f7 and 9b6155e. Commit 51fed24 differs from that tree in ``ptw.sv`` (the BIST pins are driven straight from the core again, see below) and in ``ptw_core_cmd.sv`` (a BIST intake hold added and then taken out), so its placement is still to be run. The BIST pins' output budget was lowered to 0.5 ns after this run (see below), so P2 still times them at 1.0 ns against the BIST results registered again on ``clk_ctrl``.
 
 .. code-block:: text
 

@@ -29,7 +29,7 @@ The picture shows run P2 after placement: the walk-cache row along the north edg
 | Setup and hold in func, shift and bist, extracted | not negative | not measured | not done |
 | Collar-path check on the final netlist | one mux level, no BIST gate on read data | not measured | not done |
 
-Figures marked P2 and B2 come from the commit that adds this table. All timing rests on the SRAMs' typical-only views with a 10% derate, so every figure that involves a macro is an estimate.
+Run B2's figures come from commit 51fed24 (`make bench` and the mutants check). Run P2 was placed from the working tree between commits fe3b0f7 and 9b6155e; the RTL of 51fed24 differs from it only in how the BIST pins are driven and in the command unit's BIST hold, and its placement is the next run. runs/runs.rst has each run's record. All timing rests on the SRAMs' typical-only views with a 10% derate, so every figure that involves a macro is an estimate.
 
 ## Tools
 
