@@ -70,7 +70,8 @@
       "+test=commands",
       "+test=resets",
       "+test=crossing",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -98,10 +98,6 @@ package ptw_model_pkg;
     int kinds[$];
     bit reaches_leaf;
     bit [63:0] leaf_line;
-
-    function bit [2:0] fault();
-      return rsp[45:43];
-    endfunction
   endclass
 
   class ptw_model;

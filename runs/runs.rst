@@ -42,5 +42,14 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - n/a
      - n/a
      - `B2: bench after the throughput and latency fixes <b2_bench.rst>`_
+   * - B3
+     - bench with the context-fetch tests
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `B3: context-fetch join window <b3_context_window.rst>`_
 
 Area is the flow's design area of cells and macros after placement.

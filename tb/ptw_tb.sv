@@ -119,7 +119,6 @@ module ptw_tb;
 
   ptw_tb_host u_host (
     .clk                (clk_core),
-    .clk_negedge_source (clk_core),
     .rst_n              (rst_core_n),
     .arvalid            (m_axi_arvalid),
     .arready            (m_axi_arready),
@@ -193,8 +192,6 @@ module ptw_tb;
   ptw_image image;
   ptw_tables tables;
   ptw_random random;
-  bit [51:0] loaded_base;
-  bit [6:0] loaded_attr;
   int max_cycles;
 
   // CLOCK EVENTS SEEN BY THE TESTS
@@ -436,8 +433,6 @@ module ptw_tb;
   task automatic load(bit [51:0] base, bit [6:0] attr);
     write_settings(base, attr);
     command(OP_LOAD, 0, "LOAD");
-    loaded_base = base;
-    loaded_attr = attr;
     u_hub.ctx_base = base;
     u_host.expect_cache = attr[3:0];
     u_host.expect_prot = attr[6:4];
@@ -583,8 +578,6 @@ module ptw_tb;
     bist_done_rises = 0;
     last_miss_ready_cycle = 0;
     bist_done_seen = 0;
-    loaded_base = '0;
-    loaded_attr = '0;
     rst_core_n = 1;
     rst_ctrl_n = 1;
     drive_inputs_idle();

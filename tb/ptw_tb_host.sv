@@ -3,7 +3,6 @@ module ptw_tb_host
   import ptw_model_pkg::*;
 (
   input  logic         clk,
-  input  logic         clk_negedge_source,
   input  logic         rst_n,
 
   input  logic         arvalid,
@@ -63,17 +62,14 @@ module ptw_tb_host
 
   // STATISTICS
   int errors;
-  longint reads;
   longint reads_kind[KINDS];
   int line_reads[bit [63:0]];
   int stray_pending;
-  int strays_sent;
   int strays_since_reset;
   bit next_first;            // the beat presented next is the first of a line
-  longint first_beats;
   longint last_ar_cycle[bit [63:0]];     // by line: cycle of the last AR handshake
   longint last_beat_cycle[bit [63:0]];   // by line: cycle of its last completed beat
-  longint beats;
+  int id_errors[64][ERRS];               // reads by ID and line error
 
   initial begin
     armed = 0;
@@ -89,13 +85,9 @@ module ptw_tb_host
     cycle = 0;
     rst_seen = 0;
     errors = 0;
-    reads = 0;
     stray_pending = 0;
-    strays_sent = 0;
     strays_since_reset = 0;
     next_first = 0;
-    first_beats = 0;
-    beats = 0;
     hold_ar = 0;
     hold_addr = '0;
     hold_id = '0;
@@ -105,6 +97,8 @@ module ptw_tb_host
     for (int k = 0; k < KINDS; k++)
       reads_kind[k] = 0;
     for (int i = 0; i < 64; i++) begin
+      for (int e = 0; e < ERRS; e++)
+        id_errors[i][e] = 0;
       busy[i] = 0;
       line[i] = '0;
       due[i] = 0;
@@ -147,10 +141,6 @@ module ptw_tb_host
     for (int i = 0; i < 64; i++)
       count += int'(busy[i]);
     return count;
-  endfunction
-
-  function automatic longint kind_count(int kind);
-    return reads_kind[kind];
   endfunction
 
   function automatic int reads_of(bit [63:0] address);
@@ -236,14 +226,10 @@ module ptw_tb_host
         fail("m_axi_rready low while rst_core_n is high (Host read port: the block never stalls R)");
       if (rvalid) begin
         if (rready) begin
-          beats++;
           if (beat_stray) begin
-            strays_sent++;
             strays_since_reset++;
             beat_stray = 0;
           end else if (busy[rid]) begin
-            if (beats_sent[rid] == 0)
-              first_beats++;
             beats_sent[rid]++;
             if (rlast) begin
               busy[rid] = 0;
@@ -281,7 +267,7 @@ module ptw_tb_host
         due[arid] = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
         beats_sent[arid] = 0;
         error[arid] = image.error_of(key);
-        reads++;
+        id_errors[arid][error[arid]]++;
         reads_kind[kind]++;
         if (line_reads.exists(key))
           line_reads[key]++;
@@ -325,7 +311,7 @@ module ptw_tb_host
   end
 
   // Inputs change half a cycle after the sampling edge.
-  always @(negedge clk_negedge_source) begin
+  always @(negedge clk) begin
     arready <= next_arready;
     rvalid <= next_rvalid;
     rid <= next_rid;

@@ -43,10 +43,8 @@ module ptw_tb_hub
   longint accepted_at[int];
   longint answered_at[int];
   int latency_of[int];
-  bit [95:0] response_of[int];
   int leaf_watch[bit [63:0]][$];
   int line_need[bit [63:0]];
-  int answer_order[$];
 
   // COUNTS SINCE THE LAST CORE RESET
   longint cycle;
@@ -56,10 +54,6 @@ module ptw_tb_hub
   longint leaf_needed;
   longint leaf_reads;
   longint host_reads;
-  longint last_accept_cycle;
-  longint last_answer_cycle;
-  int dropped;
-  int resets;
 
   // CHECK STATE
   int errors;
@@ -92,10 +86,6 @@ module ptw_tb_hub
     leaf_needed = 0;
     leaf_reads = 0;
     host_reads = 0;
-    last_accept_cycle = 0;
-    last_answer_cycle = 0;
-    dropped = 0;
-    resets = 0;
     errors = 0;
     rst_seen = 0;
     hold_rsp = 0;
@@ -158,10 +148,6 @@ module ptw_tb_hub
     return answered_at.exists(tag);
   endfunction
 
-  function automatic bit is_accepted(int tag);
-    return accepted_at.exists(tag);
-  endfunction
-
   function automatic void list_outstanding();
     int shown = 0;
     foreach (expected[tag]) begin
@@ -180,7 +166,6 @@ module ptw_tb_hub
       tag_busy[queue_tag[i]] = 0;
     if (presenting)
       tag_busy[present_tag] = 0;
-    dropped += expected.num();
     expected.delete();
     leaf_watch.delete();
     line_need.delete();
@@ -202,7 +187,6 @@ module ptw_tb_hub
     ptw_walk walk = ptw_model::walk(image, ctx_base, present_word[44:36], present_word[35:0], present_tag);
     expected[tag] = walk;
     accepted_at[tag] = cycle;
-    last_accept_cycle = cycle;
     accepted++;
     foreach (walk.lines[i]) begin
       if (line_need.exists(walk.lines[i]))
@@ -248,9 +232,6 @@ module ptw_tb_hub
     tag_busy[tag] = 0;
     answered++;
     answered_at[tag] = cycle;
-    response_of[tag] = word;
-    last_answer_cycle = cycle;
-    answer_order.push_back(tag);
   endfunction
 
   // First cycle with m_axi_arvalid high for a leaf read that a miss waits for.
@@ -280,8 +261,6 @@ module ptw_tb_hub
         fail($sformatf("rsp_valid dropped or rsp_data changed before rsp_ready (was 0x%024h)", hold_rsp_data));
 
       if (!rst_n) begin
-        if (rst_seen)
-          resets++;
         forget_all();
       end else begin
         if (miss_valid && miss_ready && presenting)

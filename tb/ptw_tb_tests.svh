@@ -389,8 +389,8 @@
     ctrl_reset(2);
     if (bist_done !== 1'b1)
       fail("bist_done fell on a control reset alone; it comes from the core and keeps its value");
-    write_settings(BASE, ATTR);
     check_bist_results("BIST results after a control reset alone");
+    load(BASE, ATTR);
 
     // L4: BIST in mid-traffic, by register and by pin
     host_rough();
@@ -496,15 +496,15 @@
     region_with_spans(r, 0, 0, 2'b11, spans);
     void'(u_hub.send(r, vpn_of(2, 2, 0, 1)));
     wait_idle("join warm-up");
-    for (int k = -4; k <= 14; k++) begin
-      int n = 2 + (k + 4) % 7;
+    for (int k = -6; k <= 14; k++) begin
+      int n = 2 + (k + 6) % 7;
       bit [63:0] l2_line;
       int reads_before;
       longint ar_cycle;
       longint target;
       int late;
       int waited = 0;
-      span = vpn_of(2, 2, 20 + k + 4, 0);
+      span = vpn_of(2, 2, 20 + k + 6, 0);
       tables.map_table(r, span);
       l2_line = line_of(tables.entry_address(r, span, 2));
       reads_before = u_host.reads_of(l2_line);
@@ -519,7 +519,7 @@
       end
       ar_cycle = u_host.last_ar_cycle[l2_line];
       target = ar_cycle + u_host.latency + 1 + k;    // last beat of the level-2 line, plus k
-      while (cycle < target - 1)
+      while (cycle < target - 2)
         @(posedge clk_core);
       @(negedge clk_core);
       late = u_hub.send(r, span | 36'(100));
@@ -532,6 +532,67 @@
         note($sformatf("late miss accepted %0d cycles from the last level-2 beat, aimed at %0d",
                        u_hub.accepted_at[late] - u_host.last_beat_cycle[l2_line], k));
     end
+
+    // joins on a context fetch, with one more miss in each cycle around the context's arrival
+    for (int k = -6; k <= 10; k++) begin
+      int n = 1 + (k + 6) % 5;
+      bit [63:0] ctx_line;
+      int reads_before;
+      longint target;
+      int late;
+      int waited = 0;
+      r = 300 + 4 * (k + 6);
+      tables.region(r, 1, 1, 1, 2'b11);
+      for (int p = 0; p < 16; p++) begin
+        tables.map_random(r, vpn_of(0, 1, p, 0));
+        tables.map_random(r, vpn_of(0, 2, p, 0));
+      end
+      ctx_line = line_of(tables.context_address(r));
+      reads_before = u_host.reads_of(ctx_line);
+      snapshot(prior);
+      @(negedge clk_core);
+      void'(u_hub.send(r, vpn_of(0, 1, 0, 0)));
+      for (int j = 1; j <= n; j++)
+        void'(u_hub.send(r, vpn_of(0, 1 + j % 2, j, 0)));
+      while (u_host.reads_of(ctx_line) == reads_before && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      target = u_host.last_ar_cycle[ctx_line] + u_host.latency + 1 + k;
+      while (cycle < target - 2)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      late = u_hub.send(r, vpn_of(0, 2, 15, 0));
+      wait_idle("joins on a context fetch");
+      expect_reads(prior, $sformatf("%0d misses on a context fetch and one %0d cycles from its last beat (Walk sharing and ordering: a miss shares the walk already doing its reads above the leaf)", n + 1, k), 1, 0, 2, 0, n + 2);
+      if (u_hub.accepted_at.exists(late) && u_host.last_beat_cycle.exists(ctx_line) && u_hub.accepted_at[late] - u_host.last_beat_cycle[ctx_line] != k)
+        note($sformatf("late miss accepted %0d cycles from the last context beat, aimed at %0d",
+                       u_hub.accepted_at[late] - u_host.last_beat_cycle[ctx_line], k));
+    end
+
+    // joins on eight context fetches at once, interleaved
+    for (int i = 0; i < 8; i++) begin
+      tables.region(370 + 4 * i, 1, 1, 1, 2'b11);
+      for (int p = 0; p < 6; p++)
+        tables.map_random(370 + 4 * i, vpn_of(0, 1 + p % 3, p, 0));
+    end
+    snapshot(prior);
+    @(negedge clk_core);
+    for (int p = 0; p < 6; p++)
+      for (int i = 0; i < 8; i++)
+        void'(u_hub.send(370 + 4 * i, vpn_of(0, 1 + p % 3, p, 0)));
+    wait_idle("interleaved joins on context fetches");
+    expect_reads(prior, "six misses to each of eight cold regions, interleaved", 8, 0, 24, 0, 48);
+
+    // joins on the fetch of an invalid context are walked again on their own
+    tables.region(402, 0, 1, 1, 2'b11);
+    snapshot(prior);
+    @(negedge clk_core);
+    for (int j = 0; j < 5; j++)
+      void'(u_hub.send(402, vpn_of(0, j, 0, 0)));
+    wait_idle("joins on an invalid context");
+    if (reads_since(prior, KIND_CTX) < 1 || reads_since(prior, KIND_CTX) > 5)
+      fail($sformatf("five misses to an invalid context read it %0d times, expected 1 to 5", reads_since(prior, KIND_CTX)));
 
     // O3: walks filling one set and one key after a flush, then lookups that must hit
     begin
@@ -802,6 +863,31 @@
     u_host.inject_stray();
     wait_idle("after host errors");
 
+    // every kind of bad line on reads of every ID
+    r = 56;
+    spans = '{vpn_of(0, 1, 0, 0), vpn_of(0, 1, 1, 0)};
+    region_with_spans(r, 0, 1, 2'b11, spans);
+    void'(u_hub.send(r, vpn_of(0, 1, 0, 1)));
+    void'(u_hub.send(r, vpn_of(0, 1, 1, 1)));
+    wait_idle("bad lines warm-up");
+    host_plain();
+    for (int kind = ERR_SLVERR_FIRST; kind <= ERRS; kind++) begin
+      for (int i = 0; i < 128; i++)
+        image.set_error(line_of(tables.leaf_address(r, vpn_of(0, 1, i / 64, 8 * (i % 64)))), kind == ERRS ? ERR_NONE : kind);
+      snapshot(prior);
+      @(negedge clk_core);
+      for (int i = 0; i < 128; i++)
+        void'(u_hub.send(r, vpn_of(0, 1, i / 64, 8 * (i % 64) + kind)));
+      wait_idle("bad lines on every ID");
+      expect_reads(prior, $sformatf("128 leaf reads with line error %0d", kind), 0, 0, 0, 0, 128);
+    end
+    for (int kind = ERR_SLVERR_FIRST; kind < ERRS; kind++) begin
+      int ids = 0;
+      for (int i = 0; i < walks; i++)
+        ids += int'(u_host.id_errors[i][kind] > 0);
+      note($sformatf("line error %0d seen on %0d of %0d read IDs", kind, ids, walks));
+    end
+
     // mixed traffic of good and faulting regions under back-pressure
     traffic_regions(140);
     feed_add(51, vpn_of(1, 1, 1, 0), 36'h1FF);
@@ -898,8 +984,6 @@
     ctrl_length = int'(ctrl_cycle - start);
   endtask
 
-  bit [35:0] probe_span;
-
   // A miss to a three-level region outside its range: context read, or nothing if cached.
   task automatic range_probe(int region, int expected_context_reads, string what);
     counts_t prior;
@@ -910,12 +994,10 @@
   endtask
 
   // Control reset a given number of clk_ctrl cycles after a command write is taken.
-  bit reset_done;
 
   task automatic command_with_ctrl_reset(int op, int region, int offset);
     bit ok;
     longint writes_before;
-    reset_done = 0;
     fork
       begin
         u_axil.write(REG_CMD, {7'h0, 9'(region), 13'h0, 3'(op)}, 4'hF, ok);
@@ -940,7 +1022,6 @@
         ctrl_cycles(2);
         @(negedge clk_core);
         rst_ctrl_n = 1;
-        reset_done = 1;
       end
     join
   endtask
@@ -1076,13 +1157,13 @@
       wait_command("FLUSH around a miss", status);
       wait_idle("FLUSH around a miss");
       actual = u_hub.accepted_at.exists(miss_tag) ? int'(u_axil.last_write_cycle - u_hub.accepted_at[miss_tag]) : 999;
+      note($sformatf("FLUSH written %0d cycles after the miss was accepted", actual));
       if (d >= 1) begin
         snapshot(prior);
         void'(u_hub.send(r, span | 36'd2));
         wait_idle("after FLUSH around a miss");
         expect_reads(prior, $sformatf("miss after a FLUSH written %0d cycles after a cold miss", actual), 1, 1, 1, 1, 1);
-      end else
-        note($sformatf("FLUSH written %0d cycles after the miss was accepted", actual));
+      end
     end
 
     // L3: control reset in each cycle of a FLUSH and of an INVALIDATE, then a FLUSH that must run
@@ -1100,6 +1181,7 @@
         u_axil.read(REG_ID, id, ok, 1);
         write_settings(BASE, ATTR);
         command(OP_FLUSH, 0, $sformatf("FLUSH after a control reset %0d cycles into %s", offset, op == OP_FLUSH ? "FLUSH" : "INVALIDATE"));
+        command(OP_LOAD, 0, "LOAD after a control reset");
         wait_intake("after the command");
         range_probe(112, 1, $sformatf("context of region 112 after a FLUSH behind a reset %0d cycles into op %0d", offset, op));
         range_probe(116, 1, $sformatf("context of region 116 after a FLUSH behind a reset %0d cycles into op %0d", offset, op));
@@ -1158,7 +1240,7 @@
     // Offered in the first cycle after the reset, once the hub has stopped
     // forgetting its queue at the reset edges.
     tag = u_hub.send(r, span | 36'd2);
-    released_at = cycle + 1;
+    released_at = cycle;
     snapshot(prior);
     first_ready(ready, 3000);
     if (ready < 0)
@@ -1226,7 +1308,7 @@
     core_cycles(500);
     feeding = 0;
     both_reset(1);
-    released_at = cycle + 1;
+    released_at = cycle;
     feeding = 1;
     u_axil.read(REG_ID, id, ok, 1);
     core_cycles(600);
@@ -1245,6 +1327,7 @@
     u_host.jitter = 0;
     for (int k = 0; k <= 4; k++) begin
       longint first_beat;
+      int live;
       int waited = 0;
       feeding = 1;
       core_cycles(500);
@@ -1254,12 +1337,13 @@
         waited++;
       end
       first_beat = cycle;
+      live = u_host.outstanding();
       repeat (k) @(negedge clk_core);
       rst_core_n = 0;
       core_cycles(4);
       @(negedge clk_core);
       rst_core_n = 1;
-      note($sformatf("core reset %0d edges after the first beat of a line was presented (%0d reads live)", k, u_host.outstanding()));
+      note($sformatf("core reset %0d edges after the first beat of a line was presented (%0d reads live)", k, live));
       u_host.inject_stray();
       wait_intake($sformatf("after a core reset %0d cycles into a burst", k));
       feeding = 1;

@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows run P2 after placement: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, and the hub's pins in the middle of the south edge.
 
-**Status: not signed off.** Every bench run passes, and the design is placed at 1.0 GHz with timing met at SS. Clock trees, scan stitching, routing, GDS and the full sign-off run are not done yet, and RTL freeze has not been declared. runs/runs.rst lists the runs and what each found.
+**Status: not signed off.** Nine of the ten bench runs pass, and the design is placed at 1.0 GHz with timing met at SS. The failing run, `+test=joins`, shows one extra context read in a four-cycle window after a context line arrives (run B3). Clock trees, scan stitching, routing, GDS and the full sign-off run are not done yet, and RTL freeze has not been declared. runs/runs.rst lists the runs and what each found.
 
 ## Targets and measured results
 
@@ -15,8 +15,8 @@ The picture shows run P2 after placement: the walk-cache row along the north edg
 | Leaf reads per 1,000 cycles (bench workload) | at least 250 | 307 | see runs/runs.rst, run B2 |
 | Double-hit leaf AR latency | at most 7 cycles | 5 | run B2 |
 | BIST run from idle | at most 20,000 cycles | 5,389 | run B2 |
-| Bench runs on the RTL | all pass | 9 of 9 runs pass | run B2 |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 25 of 30 (open, in signoff/pending); control set passes | run B2 |
+| Bench runs on the RTL | all pass | 9 of 10 runs pass; `+test=joins` fails (signoff/pending) | run B3 |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 25 of 30 with the earlier bench, control set passed (run B2); not run on the current bench while one run fails | run B3 |
 | Placed setup WNS at SS, 5% OCV, 30 ps uncertainty, ideal clocks | within 50 ps of 1.0 ns | +11.6 ps, TNS 0 | run P2 |
 | Placed hold WNS at FF | not negative | +10.1 ps | run P2 |
 | Outline | 2:1, long side south, 54% | core 286.20 x 143.10 um, 54.01% | run P2 |
