@@ -177,7 +177,7 @@ module ptw_core #(
   logic [5:0] engine_issue_walk;
   logic [51:6] engine_issue_line;
   logic fill_push;
-  logic [82:0] fill_push_data;
+  logic [88:0] fill_push_data;
   logic response_push;
   logic [57:0] response_data;
   logic [2:0] response_count;
@@ -227,8 +227,10 @@ module ptw_core #(
   // LOOKUP PIPELINE
   logic [2:0] lookup_issue_count;
   logic fill_valid;
-  logic [82:0] fill_data;
+  logic [88:0] fill_data;
   logic fill_pop;
+  logic context_settled;
+  logic [5:0] context_settled_walk;
   logic [1:0] fill_count;
 
   ptw_lookup #(
@@ -299,6 +301,8 @@ module ptw_core #(
     .fill_data(fill_data),
     .fill_drop(fill_drop),
     .fill_pop(fill_pop),
+    .context_settled(context_settled),
+    .context_settled_walk(context_settled_walk),
     .sweep_valid(sweep_valid),
     .sweep_index(sweep_index),
     .context_clear(context_clear),
@@ -376,6 +380,8 @@ module ptw_core #(
     .update_write(update_write),
     .update_end(update_end),
     .update_fault(update_fault),
+    .context_settled(context_settled),
+    .context_settled_walk(context_settled_walk),
     .replay_valid(replay_valid),
     .replay_vpn(replay_vpn),
     .replay_region(replay_region),
@@ -451,7 +457,7 @@ module ptw_core #(
 
   ptw_fifo #(
     .DEPTH(FILL_DEPTH),
-    .WIDTH(83)
+    .WIDTH(89)
   ) u_fill_queue (
     .clk(clk),
     .rst_n(rst_n),

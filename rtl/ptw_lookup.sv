@@ -82,9 +82,11 @@ module ptw_lookup
 
   // FILLS
   input  logic fill_valid,
-  input  logic [82:0] fill_data,
+  input  logic [88:0] fill_data,
   input  logic fill_drop,
   output logic fill_pop,
+  output logic context_settled,          // every lookup from now on sees this walk's context fill
+  output logic [5:0] context_settled_walk,
 
   // CLEARING
   input  logic sweep_valid,              // clear every valid bit at sweep_index
@@ -138,12 +140,13 @@ module ptw_lookup
   logic e4_valid;
 
   // FILL HEAD
+  logic [5:0] fill_walk;
   logic [1:0] fill_target;
   logic [8:0] fill_region;
   logic [26:0] fill_span;
   logic [44:0] fill_value;
 
-  assign {fill_target, fill_region, fill_span, fill_value} = fill_data;
+  assign {fill_walk, fill_target, fill_region, fill_span, fill_value} = fill_data;
 
   // SLOT CHOICE
   // A clear or fill write uses the slot three cycles after its tag read. Fills
@@ -182,6 +185,27 @@ module ptw_lookup
   assign fill_pop = fill_write_slot || fill_context_slot || fill_skip;
 
   assign lookup_free = !write_slot && !fill_context_slot && !fill_read_slot && admit_enable;
+
+  // CONTEXT FILL SETTLED
+  // Lookups admitted before a context write reach their join decision up to
+  // three cycles later, so the walk learns only then that its fill is seen.
+  // A dropped context fill is reported the same way.
+  logic [2:0] settle_valid;
+  logic [5:0] settle_walk [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_valid <= '0;
+    end else begin
+      settle_valid <= {settle_valid[1:0], (fill_context_slot || fill_skip) && fill_target == FILL_CONTEXT};
+    end
+    settle_walk[0] <= fill_walk;
+    settle_walk[1] <= settle_walk[0];
+    settle_walk[2] <= settle_walk[1];
+  end
+
+  assign context_settled = settle_valid[2];
+  assign context_settled_walk = settle_walk[2];
 
   assign use_replay = replay_valid;
   assign cand_valid = replay_valid || (replay_idle && intake_valid);

@@ -58,7 +58,7 @@ module ptw_walk_engine
   output logic [5:0] issue_walk,
   output logic [51:6] issue_line,
   output logic fill_push,
-  output logic [82:0] fill_data,         // target, region, VA[47:21], value
+  output logic [88:0] fill_data,         // walk, target, region, VA[47:21], value
   output logic response_push,
   output logic [57:0] response_data,
 
@@ -486,7 +486,7 @@ module ptw_walk_engine
     if (d_done) begin
       issue_walk <= d_walk;
       issue_line <= step_line;
-      fill_data <= {step_fill_target, d_region, d_vpn[35:9], step_fill_value};
+      fill_data <= {d_walk, step_fill_target, d_region, d_vpn[35:9], step_fill_value};
       response_data <= {d_tag, step_fault, leaf_write, leaf_read, ok && d_level == LEVEL_2,
                         ok ? step_ppn : 40'h0};
     end

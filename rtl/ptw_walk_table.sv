@@ -73,6 +73,8 @@ module ptw_walk_table
   input  logic update_write,
   input  logic update_end,               // the walk stops being joinable
   input  logic update_fault,             // and ends with a fault
+  input  logic context_settled,          // lookups now see the context fill
+  input  logic [5:0] context_settled_walk, // of this walk
 
   // REPLAY CANDIDATE
   output logic replay_valid,
@@ -431,13 +433,23 @@ module ptw_walk_table
     assign update_select[w] = update_valid && update_walk == 6'(w);
     assign end_select[w] = update_select[w] && update_end;
     assign join_select[w] = e4_join && e4_target_select[w];
+    assign settled_select[w] = context_settled && context_settled_walk == 6'(w);
   end
 
+  logic [WALKS-1:0] settled_select;
+  logic [WALKS-1:0] context_hold;
+  logic [WALKS-1:0] context_hold_next;
   logic [WALKS-1:0] joinable_next;
   logic [WALKS-1:0] context_next;
   logic [WALKS-1:0] page_2m_next;
 
   assign joinable_next = (joinable & ~end_select & ~walk_released) | (alloc_select & {WALKS{alloc_joinable}});
+
+  // A walk past its context read is still joined on the region until its
+  // context fill is visible to every lookup, since a lookup that read the
+  // context cache before the fill neither hits it nor starts a second read.
+  assign context_hold_next = (context_hold | (update_select & {WALKS{update_context}}))
+                             & ~settled_select & ~alloc_select & ~walk_released;
 
   always_comb begin
     for (int w = 0; w < WALKS; w++) begin
@@ -458,6 +470,7 @@ module ptw_walk_table
     if (wipe) begin
       live <= '0;
       joinable <= '0;
+      context_hold <= '0;
       has_waiters <= '0;
       join_on_region <= '0;
       join_on_upper <= '0;
@@ -465,8 +478,9 @@ module ptw_walk_table
     end else begin
       live <= (live | alloc_select) & ~walk_released;
       joinable <= joinable_next;
+      context_hold <= context_hold_next;
       has_waiters <= (has_waiters | join_select) & ~walk_released;
-      join_on_region <= joinable_next & context_next;
+      join_on_region <= joinable_next & (context_next | context_hold_next);
       join_on_upper <= joinable_next & ~context_next & page_2m_next;
       join_on_lower <= joinable_next & ~context_next & ~page_2m_next;
     end
