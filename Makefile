@@ -5,13 +5,16 @@ CONFIG := signoff/ptw.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+-include scripts/own_sim.mk
+-include scripts/own_odb.mk
 
-.PHONY: help ci ci-function ci-early bench model signoff lint
+.PHONY: help ci ci-function bench model signoff handoff own-checks
 
 help:
 	@echo "make ci        what CI runs: lock, design, bench and mutants; flow to global placement; early sign-off; floorplan check"
 	@echo "make bench     lock, design and bench checks only"
-	@echo "make synth | floorplan | pdn | scan | place"
+	@echo "make synth | floorplan | pdn | scan | place | cts | groute | route | final | gds"
+	@echo "make handoff   GDS, netlist, SPEF, SDC, LEF abstract and timing views at SS and FF"
 	@echo "make model     Murphi protocol models (outside CI)"
 	@echo "make signoff   every stage to GDS, then the full sign-off and the project's own scripts"
 
@@ -29,3 +32,23 @@ model:
 # CI
 ci:
 	bash scripts/ci.sh
+
+# HAND-OFF
+handoff: gds views
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails; the target fails if any did.
+OWN_CHECKS = check-scan-shift check-reset-x check-collar check-targets
+
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+signoff: handoff
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

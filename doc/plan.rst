@@ -116,6 +116,7 @@ Joins
 * A miss that hits both levels, or hits the upper level of a 2 MB region, does not join.
 * A walk can be joined from the E4 at which it chose a host read until its leaf data arrives or it ends with a fault.
 * A walk fetching its region's context is joined on the region match. Otherwise its page size, known by then, picks the 1 GB match (2 MB regions) or the 2 MB match (4 KB regions).
+* The region match stays on after the context line arrives, until the context fill has been written and every lookup that read the context cache before the write has passed E3. The lookup reports each context write (or dropped context fill) back to the walk table three cycles after it, tagged with the walk. Without this, a miss accepted 4 to 7 cycles after the line's last beat neither hit the context nor joined, and read the context a second time (run B3).
 * A joined miss is pushed at the head of the walk's waiter list. The append is one write of the waiter word to the waiter list and one masked write of the new head to the walk table, both at E5.
 * The head of an append still in flight is forwarded to the next join or release of the same walk.
 

@@ -33,7 +33,7 @@ FLOW_STAGE = mkdir -p $(FLOW_BUILD)/logs && cd $(PTW_ROOT) && $(2) \
 FLOW_TCL = $(PTW_ROOT)/flow/load.tcl $(PTW_ROOT)/flow/sdc/ptw.sdc
 
 # STAGES
-.PHONY: synth floorplan pdn scan place gplace ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
+.PHONY: synth floorplan pdn scan place gplace cts groute route final gds views ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -41,6 +41,12 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 scan: $(FLOW_BUILD)/4_scan.odb
 gplace: $(FLOW_BUILD)/5_1_gplace.odb
 place: $(FLOW_BUILD)/5_place.odb
+cts: $(FLOW_BUILD)/6_cts.odb
+groute: $(FLOW_BUILD)/7_1_groute.odb
+route: $(FLOW_BUILD)/7_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/ptw_ss.lib $(FLOW_BUILD)/views/ptw_ff.lib
 
 $(FLOW_BUILD)/1_synth.odb: $(PTW_ROOT)/flow/config.mk $(PTW_ROOT)/flow/sdc/ptw.sdc $(PTW_DESIGN_JSON) \
         $(shell cd $(PTW_ROOT) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PTW_DESIGN_JSON) 2>/dev/null)
@@ -58,11 +64,47 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(PTW_ROOT)/flow/pdn.tcl 
 $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb $(PTW_ROOT)/flow/scan.tcl $(FLOW_TCL)
 	$(call FLOW_STAGE,scan)
 
-$(FLOW_BUILD)/5_1_gplace.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(FLOW_TCL)
+$(FLOW_BUILD)/5_1_gplace.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(PTW_ROOT)/flow/stitch.tcl $(FLOW_TCL)
 	$(call FLOW_STAGE,place,PLACE_STOP=global)
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(FLOW_TCL)
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb $(PTW_ROOT)/flow/place.tcl $(PTW_ROOT)/flow/stitch.tcl $(FLOW_TCL)
 	$(call FLOW_STAGE,place)
+
+$(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb $(PTW_ROOT)/flow/cts.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,cts)
+
+$(FLOW_BUILD)/7_1_groute.odb: $(FLOW_BUILD)/6_cts.odb $(PTW_ROOT)/flow/groute.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,groute)
+
+$(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_1_groute.odb $(PTW_ROOT)/flow/droute.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,droute)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_route.odb $(PTW_ROOT)/flow/finish.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,finish)
+
+# HAND-OFF TIMING VIEWS AND ABSTRACT, ONE CORNER A SESSION
+$(FLOW_BUILD)/views/ptw_%.lib: $(FLOW_BUILD)/final.odb $(PTW_ROOT)/flow/views.tcl $(FLOW_TCL)
+	mkdir -p $(FLOW_BUILD)/logs && cd $(PTW_ROOT) && FLOW_CORNER=$* $(OPENROAD) \
+	    -log $(FLOW_BUILD)/logs/views_$*.log $(PTW_ROOT)/flow/views.tcl >/dev/null \
+	    || (tail -20 $(FLOW_BUILD)/logs/views_$*.log; exit 1)
+
+# GDS
+# KLayout's technology file finds the LEFs relative to the DEF's folder,
+# so it is written into the build folder beside the DEF.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
+GDS_CELLS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt \
+	    --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	# The macros' LEF views have no layout of their own.
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ptw -rd in_def=$(FLOW_BUILD)/final.def \
+	    -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1)
 
 # CHECKS
 check-floorplan: $(FLOW_BUILD)/5_1_gplace.odb

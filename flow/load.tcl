@@ -6,9 +6,15 @@ set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 
 
 # CORNERS
 # Standard cells first, so that the session's units are ps and fF.
+# A timing view is written with its own corner alone, since with both
+# loaded the fast view takes the slow clock-to-output.
 source $platform/liberty_suppressions.tcl
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
+set corner_list {ss SS ff FF}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_list [dict filter $corner_list key $::env(FLOW_CORNER)]
+}
+define_corners {*}[dict keys $corner_list]
+foreach {corner kit_corner} $corner_list {
     foreach vt {LVT SLVT RVT} {
         foreach group {AO INVBUF OA SIMPLE} {
             read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_2*.lib.gz]] 0]

@@ -13,6 +13,12 @@ global_placement -density 0.60 -timing_driven
 detailed_placement -max_displacement {60 60}
 check_placement -verbose
 
+# SCAN CHAINS
+# Stitched by location, so that repair sees the shift paths.
+source $root/flow/stitch.tcl
+detailed_placement
+check_placement -verbose
+
 if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     global_connect
     write_db $build/5_1_gplace.odb
@@ -65,3 +71,4 @@ report_design_area >> $build/reports/place_area.rpt
 
 global_connect
 write_db $build/5_place.odb
+write_verilog $build/5_place.v

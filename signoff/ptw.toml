@@ -133,3 +133,14 @@ input_ns = [0.0, 0.25]
 name = ["rst_ctrl_n"]
 modes = ["shift"]
 input_ns = [0.0, 0.5]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from clk_ctrl flops to clk_core flops"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the block has no clock gates yet, and scan_mode is kept as their test enable at the test controller's pin"

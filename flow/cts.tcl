@@ -1,0 +1,177 @@
+read_db $::env(FLOW_BUILD)/5_place.odb
+source $::env(PTW_ROOT)/flow/load.tcl
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+file mkdir $build/reports
+
+# MACRO CLOCK PINS
+# The tree builder would put the macros on a tree of their own, clocked
+# well before the registers. Their clock pins leave the net for the build
+# and are hung on the register tree afterwards.
+set core_clock_net [[$block findBTerm clk_core] getNet]
+set macro_clock_pins {}
+foreach iterm [$core_clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+set core_sinks [dict create]
+foreach iterm [$core_clock_net getITerms] {
+    dict set core_sinks [[$iterm getInst] getName] 1
+}
+puts "CTS: [llength $macro_clock_pins] macro clock pins set aside"
+
+# TREES
+# BUFx12 on M5 keeps the insertion delay near 300 ps at this size.
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets -dont_use_dummy_load
+
+# MACRO CLOCK BUFFERS
+# Each macro clock pin gets a buffer of the leaf size beside it, fed from
+# the net that feeds the nearest leaf buffer, so the pin arrives with the
+# registers that capture its read data.
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output_net [[$inst findITerm Y] getNet]
+    set input_net [[$inst findITerm A] getNet]
+    if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK" || [llength [$input_net getBTerms]]} {
+        continue
+    }
+    foreach load [$output_net getITerms] {
+        if {[dict exists $core_sinks [[$load getInst] getName]]} {
+            lappend leaves $inst
+            break
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "no leaf buffers found on the clk_core tree"
+}
+
+set index 0
+foreach iterm $macro_clock_pins {
+    set macro [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set pin_x [$pin_box xMin]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set nearest ""
+    set best 0
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+
+    set master [$nearest getMaster]
+    set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
+    set net [odb::dbNet_create $block "clock_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set macro_box [$macro getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set buffer_x [expr {[$macro_box xMin] - [$master getWidth] - 200}]
+    } else {
+        set buffer_x [expr {[$macro_box xMax] + 200}]
+    }
+    $buffer setLocation $buffer_x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    puts [format "CTS: %s/%s fed beside the pin from the net of %s, %.1f um away" \
+        [$macro getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / 1000.0}]]
+    incr index
+}
+detailed_placement
+
+# CLOCK BALANCE
+# Every path between the clocks is timed at 1 ns, so the small clk_ctrl
+# tree is delayed at its root until it arrives with clk_core.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+proc latency_ps {clock} {
+    return [expr {[mean_clock_arrival $clock ss]}]
+}
+
+set ctrl_net [[$block findBTerm clk_ctrl] getNet]
+set delay_master [$db findMaster BUFx4_ASAP7_75t_L]
+set ctrl_pin [lindex [[$block findBTerm clk_ctrl] getBPins] 0]
+set ctrl_box [lindex [$ctrl_pin getBoxes] 0]
+set delay_x [expr {[$ctrl_box xMax] + 2000}]
+set delay_y [$ctrl_box yMin]
+
+proc add_delay_stage {block net master x y index} {
+    set stage_net [odb::dbNet_create $block "clock_ctrl_delay_$index"]
+    $stage_net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $stage_net
+    }
+    set stage [odb::dbInst_create $block $master "clock_ctrl_delay_buffer_$index"]
+    [$stage findITerm A] connect $net
+    [$stage findITerm Y] connect $stage_net
+    $stage setLocation $x [expr {$y + $index * 270}]
+    $stage setPlacementStatus PLACED
+}
+
+# The first stage also unloads the port driver, so one stage alone says
+# little about the rest. Stages are added from a 20 ps guess, which falls
+# short, and then from the measured mean of those already in.
+set core_latency [latency_ps clk_core]
+set start_latency [latency_ps clk_ctrl]
+set ctrl_latency $start_latency
+puts [format "CTS: mean latency at SS before balance, clk_core %.1f ps, clk_ctrl %.1f ps" $core_latency $ctrl_latency]
+set stage_delay 20.0
+set stages 0
+for {set round 0} {$round < 4 && $core_latency - $ctrl_latency > 0.5 * $stage_delay} {incr round} {
+    set more [expr {max(1, int(($core_latency - $ctrl_latency) / $stage_delay))}]
+    for {set index $stages} {$index < $stages + $more} {incr index} {
+        add_delay_stage $block $ctrl_net $delay_master $delay_x $delay_y $index
+    }
+    incr stages $more
+    detailed_placement
+    estimate_parasitics -placement
+    set ctrl_latency [latency_ps clk_ctrl]
+    set stage_delay [expr {max(1.0, ($ctrl_latency - $start_latency) / $stages)}]
+    puts [format "CTS: %d delay stages on clk_ctrl, %.1f ps each, mean latency at SS clk_core %.1f ps, clk_ctrl %.1f ps" \
+        $stages $stage_delay $core_latency $ctrl_latency]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the tree's mean arrival.
+read_sdc $root/flow/sdc/ptw.sdc
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set timing_report $build/reports/cts_timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -digits 1 >> $timing_report
+report_worst_slack -min -digits 1 >> $timing_report
+report_clock_skew -digits 1 >> $timing_report
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -format full_clock_expanded -digits 1 >> $timing_report
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing_report
+
+global_connect
+write_db $build/6_cts.odb
