@@ -502,7 +502,17 @@ March C- has ten operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0). Al
 Scan chains
 ~~~~~~~~~~~
 
-Scan insertion builds 16 chains, stitched by placement, whose lengths must agree within 3%. With N scan flops each chain holds N/16 flops, and the longest may exceed the shortest by at most 0.03 x N/16. N is not yet measured. A chain may cross between the ``clk_core`` and ``clk_ctrl`` flops through a lockup latch. One load takes N/16 x 10 ns at the 100 MHz shift clock.
+Every flop is replaced by its scan twin of the same drive (``SDFH``), whose ``SE`` is ``scan_en``. After legalization the flops are cut into 16 vertical strips of equal count from west to east, one chain each, and the chain runs south along the west half of its strip and back north along the east half, so both ends lie near the north pins. The 10,351 scan flops give chains of 646 and 647 flops, 0.15% apart against the 3% allowed. The 171 ``clk_ctrl`` flops sit in the two westmost strips. In those two chains the ``clk_ctrl`` flops come first, and a ``DLLx1`` lockup latch clocked by ``clk_ctrl`` hands over to the ``clk_core`` flops. The block has no synchronizer, so no chain can end on one. Each ``scan_out`` is gated with ``scan_en``, because the last flop of a chain has no reset value and the pin must read 0 outside shift, as the RTL ties it. One load takes 647 x 10 ns = 6.5 us at the 100 MHz shift clock.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built from their west pins with ``BUFx12`` buffers on M5 and M6 and a ``BUFx16f`` root. The 24 macro clock pins are taken off the net while the tree is built, because the tree builder would otherwise give them a macro tree of their own, clocked well before the registers. Afterwards each pin gets a ``BUFx12`` beside it, fed from the net one level above the nearest leaf buffer, so that it arrives close to the registers that capture its read data. ``clk_ctrl`` drives only 171 flops, and its tree is far shorter than that of ``clk_core``. Since every path between the two clocks is timed at 1 ns, the ``clk_ctrl`` root is delayed by a chain of ``BUFx4`` stages until its mean register arrival at SS is within about one stage of that of ``clk_core``. The constraints are read again after the tree, so that the port budgets count from the tree's mean arrival.
+
+Routing
+~~~~~~~
+
+Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, routes the touched nets again and fills the gaps with plain filler.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

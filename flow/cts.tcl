@@ -26,15 +26,16 @@ foreach iterm [$core_clock_net getITerms] {
 puts "CTS: [llength $macro_clock_pins] macro clock pins set aside"
 
 # TREES
-# BUFx12 on M5 keeps the insertion delay near 300 ps at this size.
+# BUFx12 on M5 keeps the insertion delay near 300 ps at this size. The
+# builder picks its own sink clusters and balances the levels of each tree.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
 # MACRO CLOCK BUFFERS
-# Each macro clock pin gets a buffer of the leaf size beside it, fed from
-# the net that feeds the nearest leaf buffer, so the pin arrives with the
-# registers that capture its read data.
+# Each macro clock pin gets a buffer of the leaf size beside it. It is fed
+# from the net one level above the nearest leaf buffer, because its own
+# wire to the pin stands in for the leaf level, and so the pin arrives
+# with the registers that capture its read data.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -74,11 +75,21 @@ foreach iterm $macro_clock_pins {
         }
     }
 
+    set feed [[$nearest findITerm A] getNet]
+    foreach driver [$feed getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set upper_net [[[$driver getInst] findITerm A] getNet]
+            if {[$upper_net getSigType] eq "CLOCK" && ![llength [$upper_net getBTerms]]} {
+                set feed $upper_net
+            }
+        }
+    }
+
     set master [$nearest getMaster]
     set buffer [odb::dbInst_create $block $master "clock_macro_buffer_$index"]
     set net [odb::dbNet_create $block "clock_macro_$index"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     set macro_box [$macro getBBox]
@@ -89,8 +100,8 @@ foreach iterm $macro_clock_pins {
     }
     $buffer setLocation $buffer_x [expr {$pin_y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "CTS: %s/%s fed beside the pin from the net of %s, %.1f um away" \
-        [$macro getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {$best / 1000.0}]]
+    puts [format "CTS: %s/%s fed beside the pin from %s, above %s, %.1f um away" \
+        [$macro getName] [[$iterm getMTerm] getName] [$feed getName] [$nearest getName] [expr {$best / 1000.0}]]
     incr index
 }
 detailed_placement
@@ -128,13 +139,13 @@ proc add_delay_stage {block net master x y index} {
 }
 
 # The first stage also unloads the port driver, so one stage alone says
-# little about the rest. Stages are added from a 20 ps guess, which falls
-# short, and then from the measured mean of those already in.
+# little about the rest. Stages are added from a 23 ps guess, and then
+# from the measured mean of those already in.
 set core_latency [latency_ps clk_core]
 set start_latency [latency_ps clk_ctrl]
 set ctrl_latency $start_latency
 puts [format "CTS: mean latency at SS before balance, clk_core %.1f ps, clk_ctrl %.1f ps" $core_latency $ctrl_latency]
-set stage_delay 20.0
+set stage_delay 23.0
 set stages 0
 for {set round 0} {$round < 4 && $core_latency - $ctrl_latency > 0.5 * $stage_delay} {incr round} {
     set more [expr {max(1, int(($core_latency - $ctrl_latency) / $stage_delay))}]

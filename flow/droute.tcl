@@ -8,8 +8,14 @@ file mkdir $build/reports
 # FILL
 # Filler and decap cells go in before detailed routing, which then
 # routes around their pins.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each threshold flavour needs fill of its own implant.
+set fill_cells {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 

@@ -33,7 +33,7 @@ FLOW_STAGE = mkdir -p $(FLOW_BUILD)/logs && cd $(PTW_ROOT) && $(2) \
 FLOW_TCL = $(PTW_ROOT)/flow/load.tcl $(PTW_ROOT)/flow/sdc/ptw.sdc
 
 # STAGES
-.PHONY: synth floorplan pdn scan place gplace cts groute route final gds views ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
+.PHONY: synth floorplan pdn scan place gplace cts groute route eco final gds views ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -44,6 +44,7 @@ place: $(FLOW_BUILD)/5_place.odb
 cts: $(FLOW_BUILD)/6_cts.odb
 groute: $(FLOW_BUILD)/7_1_groute.odb
 route: $(FLOW_BUILD)/7_route.odb
+eco: $(FLOW_BUILD)/7_eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/ptw_ss.lib $(FLOW_BUILD)/views/ptw_ff.lib
@@ -79,7 +80,10 @@ $(FLOW_BUILD)/7_1_groute.odb: $(FLOW_BUILD)/6_cts.odb $(PTW_ROOT)/flow/groute.tc
 $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_1_groute.odb $(PTW_ROOT)/flow/droute.tcl $(FLOW_TCL)
 	$(call FLOW_STAGE,droute)
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_route.odb $(PTW_ROOT)/flow/finish.tcl $(FLOW_TCL)
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(PTW_ROOT)/flow/eco.tcl $(FLOW_TCL)
+	$(call FLOW_STAGE,eco)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/7_eco.odb $(PTW_ROOT)/flow/finish.tcl $(FLOW_TCL)
 	$(call FLOW_STAGE,finish)
 
 # HAND-OFF TIMING VIEWS AND ABSTRACT, ONE CORNER A SESSION

@@ -7,6 +7,12 @@ file mkdir $build/reports
 # GLOBAL PLACEMENT
 global_placement -density 0.60 -timing_driven
 
+# TIE CELLS
+# One tie cell beside each load, so that no constant net runs to the far
+# pins.
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+
 # LEGALIZATION
 # The placer leaves some cells over the 42 um deep macro row and its
 # channels, further from a free row than the default 27 um search.

@@ -144,3 +144,13 @@ reason = "lockup latches where a scan chain passes from clk_ctrl flops to clk_co
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the block has no clock gates yet, and scan_mode is kept as their test enable at the test controller's pin"
+
+[[allow]]
+what = "unread_input"
+names = ["miss_data[57]", "miss_data[58]", "miss_data[59]", "miss_data[60]", "miss_data[61]", "miss_data[62]", "miss_data[63]", "miss_data[64]", "miss_data[65]", "miss_data[66]", "miss_data[67]", "miss_data[68]", "miss_data[69]", "miss_data[70]", "miss_data[71]", "miss_data[72]", "miss_data[73]", "miss_data[74]", "miss_data[75]", "miss_data[76]", "miss_data[77]", "miss_data[78]", "miss_data[79]", "miss_data[80]", "miss_data[81]", "miss_data[82]", "miss_data[83]", "miss_data[84]", "miss_data[85]", "miss_data[86]", "miss_data[87]", "miss_data[88]", "miss_data[89]", "miss_data[90]", "miss_data[91]", "miss_data[92]", "miss_data[93]", "miss_data[94]", "miss_data[95]"]
+reason = "reserved bits of the miss word, ignored by the block"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is ignored"
