@@ -5,6 +5,7 @@
     "rtl/ptw_core_pkg.sv",
     "rtl/ptw.sv",
     "rtl/ptw_bist_ctrl.sv",
+    "rtl/ptw_collar_mux.sv",
     "rtl/ptw_core.sv",
     "rtl/ptw_core_cmd.sv",
     "rtl/ptw_fifo.sv",

@@ -20,7 +20,6 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTING
-detailed_route -output_drc $build/reports/droute_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/reports/droute_drc.rpt -verbose 1
 
 write_db $build/7_route.odb

@@ -55,8 +55,8 @@ global_route -end_incremental -congestion_report_file $build/reports/eco_congest
 # ROUTING AND FILL
 # Decap cells placed over routed wires can break spacing on M1, so the
 # gaps left by the repair take plain filler only.
-detailed_route -output_drc $build/reports/eco_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
 # Each threshold flavour needs fill of its own implant.
 set fill_cells {}
 foreach vt {L SL R} {

@@ -22,6 +22,7 @@ module ptw_regfile_tp #(
   // from a register beside it.
   logic in_range;
   logic test_active;
+  logic test_idle;
   logic test_clear;
   logic test_ren;
   logic test_wen;
@@ -33,6 +34,7 @@ module ptw_regfile_tp #(
 
   always_ff @(posedge clk) begin
     test_active <= bist_cmd.active;
+    test_idle <= ~bist_cmd.active;
     test_clear <= bist_cmd.clear;
     test_ren <= bist_cmd.access & ~bist_cmd.write & in_range;
     test_wen <= bist_cmd.access & bist_cmd.write & in_range;
@@ -49,12 +51,15 @@ module ptw_regfile_tp #(
   logic [BITS-1:0] macro_wdata;
   logic [BITS-1:0] macro_wmask;
 
-  assign macro_ren = test_active ? test_ren : ren;
-  assign macro_raddr = test_active ? test_addr : raddr;
-  assign macro_wen = test_active ? test_wen : wen;
-  assign macro_waddr = test_active ? test_addr : waddr;
-  assign macro_wdata = test_active ? {(BITS/2){test_odd, test_even}} : wdata;
-  assign macro_wmask = wmask | {BITS{test_active}};
+  ptw_collar_mux #(
+    .WIDTH(2 + 2 * AW + 2 * BITS)
+  ) u_select (
+    .select_func(test_idle),
+    .select_test(test_active),
+    .func({ren, raddr, wen, waddr, wdata, wmask}),
+    .test({test_ren, test_addr, test_wen, test_addr, {(BITS/2){test_odd, test_even}}, {BITS{1'b1}}}),
+    .out({macro_ren, macro_raddr, macro_wen, macro_waddr, macro_wdata, macro_wmask})
+  );
 
   // MACRO
   if (WORDS == 64 && BITS == 64) begin : g_macro

@@ -20,6 +20,7 @@ module ptw_sram_sp #(
   // from a register beside it.
   logic in_range;
   logic test_active;
+  logic test_idle;
   logic test_clear;
   logic test_ce;
   logic test_we;
@@ -31,6 +32,7 @@ module ptw_sram_sp #(
 
   always_ff @(posedge clk) begin
     test_active <= bist_cmd.active;
+    test_idle <= ~bist_cmd.active;
     test_clear <= bist_cmd.clear;
     test_ce <= bist_cmd.access & in_range;
     test_we <= bist_cmd.write;
@@ -45,10 +47,15 @@ module ptw_sram_sp #(
   logic [AW-1:0] macro_addr;
   logic [BITS-1:0] macro_wdata;
 
-  assign macro_ce = test_active ? test_ce : ce;
-  assign macro_we = test_active ? test_we : we;
-  assign macro_addr = test_active ? test_addr : addr;
-  assign macro_wdata = test_active ? {(BITS/2){test_odd, test_even}} : wdata;
+  ptw_collar_mux #(
+    .WIDTH(2 + AW + BITS)
+  ) u_select (
+    .select_func(test_idle),
+    .select_test(test_active),
+    .func({ce, we, addr, wdata}),
+    .test({test_ce, test_we, test_addr, {(BITS/2){test_odd, test_even}}}),
+    .out({macro_ce, macro_we, macro_addr, macro_wdata})
+  );
 
   // MACRO
   if (WORDS == 256 && BITS == 64) begin : g_macro
