@@ -374,7 +374,8 @@ check routing [expr {$top_layer > 0 && $top_layer <= $top_signal_layer}] \
 
 # SCAN CHAINS
 # A chain runs from scan_in[i] through SI and QN of each scan flop to
-# scan_out[i]; lockup latches and buffers on the way are passed through.
+# scan_out[i]; buffers, inverters, lockup latches and the scan_out gate on
+# the way are passed through, and no other logic.
 set scan_flops {}
 set stitched 0
 foreach inst [$block getInsts] {
@@ -401,7 +402,7 @@ if {![llength $scan_flops]} {
             set inst [$iterm getInst]
             if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {![string match SDF* [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend found [list pass [$output getNet]]
@@ -423,10 +424,15 @@ if {![llength $scan_flops]} {
         set length 0
         set reached 0
         set frontier [list [$port getNet]]
+        set seen_nets [dict create]
         set steps 0
         while {[llength $frontier] && $steps < 1000000} {
             set net [lindex $frontier 0]
             set frontier [lrange $frontier 1 end]
+            if {[dict exists $seen_nets [$net getName]]} {
+                continue
+            }
+            dict set seen_nets [$net getName] 1
             foreach bterm [$net getBTerms] {
                 if {[$bterm getName] eq "scan_out\[$i\]"} {
                     set reached 1
