@@ -138,25 +138,46 @@ proc add_delay_stage {block net master x y index} {
     $stage setPlacementStatus PLACED
 }
 
-# The first stage also unloads the port driver, so one stage alone says
-# little about the rest. Stages are added from a 23 ps guess, and then
-# from the measured mean of those already in.
+proc remove_delay_stage {block net index} {
+    set stage [$block findInst "clock_ctrl_delay_buffer_$index"]
+    set stage_net [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    foreach iterm [$stage_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    odb::dbNet_destroy $stage_net
+}
+
+# The first stage also unloads the port driver, so a stage's delay is
+# only known from the mean over several. Stages are added or taken off
+# from a 20 ps guess until clk_ctrl is within about half a stage.
 set core_latency [latency_ps clk_core]
 set start_latency [latency_ps clk_ctrl]
 set ctrl_latency $start_latency
 puts [format "CTS: mean latency at SS before balance, clk_core %.1f ps, clk_ctrl %.1f ps" $core_latency $ctrl_latency]
-set stage_delay 23.0
+set stage_delay 20.0
 set stages 0
-for {set round 0} {$round < 4 && $core_latency - $ctrl_latency > 0.5 * $stage_delay} {incr round} {
-    set more [expr {max(1, int(($core_latency - $ctrl_latency) / $stage_delay))}]
-    for {set index $stages} {$index < $stages + $more} {incr index} {
-        add_delay_stage $block $ctrl_net $delay_master $delay_x $delay_y $index
+for {set round 0} {$round < 6 && abs($core_latency - $ctrl_latency) > 0.6 * $stage_delay} {incr round} {
+    set change [expr {max(1, round(abs($core_latency - $ctrl_latency) / $stage_delay))}]
+    if {$core_latency > $ctrl_latency} {
+        for {set index $stages} {$index < $stages + $change} {incr index} {
+            add_delay_stage $block $ctrl_net $delay_master $delay_x $delay_y $index
+        }
+        incr stages $change
+    } else {
+        set change [expr {min($change, $stages)}]
+        for {set index [expr {$stages - 1}]} {$index >= $stages - $change} {incr index -1} {
+            remove_delay_stage $block $ctrl_net $index
+        }
+        incr stages [expr {-$change}]
     }
-    incr stages $more
     detailed_placement
     estimate_parasitics -placement
     set ctrl_latency [latency_ps clk_ctrl]
-    set stage_delay [expr {max(1.0, ($ctrl_latency - $start_latency) / $stages)}]
+    if {$stages > 0} {
+        set stage_delay [expr {max(5.0, ($ctrl_latency - $start_latency) / $stages)}]
+    }
     puts [format "CTS: %d delay stages on clk_ctrl, %.1f ps each, mean latency at SS clk_core %.1f ps, clk_ctrl %.1f ps" \
         $stages $stage_delay $core_latency $ctrl_latency]
 }
