@@ -17,7 +17,9 @@ module ptw_sram_sp #(
 
   // COLLAR INPUT REGISTERS
   // The broadcast crosses the die, so every BIST input of the macro starts
-  // from a register beside it.
+  // from a register beside it. The registers are kept apart from the equal
+  // ones of the other collars, or synthesis merges them into one flop
+  // whose selects fan out to every collar gate on the die.
   logic in_range;
   logic test_active;
   logic test_idle;
@@ -30,6 +32,7 @@ module ptw_sram_sp #(
 
   assign in_range = {1'b0, bist_cmd.addr} < 9'(WORDS);
 
+  (* keep *)
   always_ff @(posedge clk) begin
     test_active <= bist_cmd.active;
     test_idle <= ~bist_cmd.active;

@@ -2,10 +2,13 @@ include = "signoff/ptw.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_2_yosys.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_2_yosys.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # MACROS
 # The kit's fakeram models OR each write into the word, and the register
