@@ -5,6 +5,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $build/reports
 
+# PORT BUFFERS
+# Synthesis left a few ports wired straight to logic (the readies gated by
+# their reset, and some inputs). Every port gets a buffer of its own.
+buffer_ports -inputs -outputs
+detailed_placement
+
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked
 # well before the registers. Their clock pins leave the net for the build

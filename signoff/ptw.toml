@@ -2,6 +2,10 @@ include = "signoff/ptw.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_ctrl is divided 2:1 from clk_core and edge-aligned with it at the
+# clock generator, and every path between them is timed at 1 ns.
+related_clocks = [["clk_core", "clk_ctrl"]]
+
 [vars]
 flow = "build/flow"
 
@@ -157,3 +161,23 @@ reason = "reserved bits of the miss word, ignored by the block"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is ignored"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[52]", "m_axi_araddr[53]", "m_axi_araddr[54]", "m_axi_araddr[55]", "m_axi_araddr[56]", "m_axi_araddr[57]", "m_axi_araddr[58]", "m_axi_araddr[59]", "m_axi_araddr[60]", "m_axi_araddr[61]", "m_axi_araddr[62]", "m_axi_araddr[63]"]
+reason = "reads are of whole 64-byte lines of a 52-bit host address, so the low six and the top twelve address bits are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen[0]", "m_axi_arlen[1]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]"]
+reason = "every read is one line of two 256-bit beats: ARLEN 1, ARSIZE 5, INCR"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[58]", "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]", "rsp_data[63]", "rsp_data[64]", "rsp_data[65]", "rsp_data[66]", "rsp_data[67]", "rsp_data[68]", "rsp_data[69]", "rsp_data[70]", "rsp_data[71]", "rsp_data[72]", "rsp_data[73]", "rsp_data[74]", "rsp_data[75]", "rsp_data[76]", "rsp_data[77]", "rsp_data[78]", "rsp_data[79]", "rsp_data[80]", "rsp_data[81]", "rsp_data[82]", "rsp_data[83]", "rsp_data[84]", "rsp_data[85]", "rsp_data[86]", "rsp_data[87]", "rsp_data[88]", "rsp_data[89]", "rsp_data[90]", "rsp_data[91]", "rsp_data[92]", "rsp_data[93]", "rsp_data[94]", "rsp_data[95]"]
+reason = "reserved bits of the response word, driven low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every register access completes with OKAY"
