@@ -416,12 +416,12 @@ Macro area
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The planning estimate was about 6,000 um2 of cells, which gives (6,000 + 14,863) / 0.54 = 38,635 um2 of core at 54%. The floorplan stage computed the outline from the synthesized cell area by the same arithmetic until RTL freeze. The netlist of the frozen RTL (commit a03d8cb, with a kit AO22 per collar bit) holds 7,510 um2 of cells (by the LEF sizes), so the core is (7,510 + 14,863) / 0.54 = 41,431 um2, and a 2:1 outline of it, on the row and track grid, is 287.82 x 143.91 um (41,420 um2, 54.01%). The die adds a 1.08 um margin on each side.
+The planning estimate was about 6,000 um2 of cells, which gives (6,000 + 14,863) / 0.54 = 38,635 um2 of core at 54%. The floorplan stage computed the outline from the synthesized cell area by the same arithmetic until RTL freeze. The netlist of the frozen RTL (commit 3857bff, with a kit AO22 per collar bit and the collar registers kept per macro) holds 7,630 um2 of cells (by the LEF sizes), so the core is (7,630 + 14,863) / 0.54 = 41,654 um2, and a 2:1 outline of it, on the row and track grid, is 288.90 x 144.45 um (41,732 um2, 53.90%). The die adds a 1.08 um margin on each side.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit a03d8cb, and the outline with it:
+The RTL is frozen at commit 3857bff, and the outline with it:
 
 .. list-table::
    :header-rows: 1
@@ -429,13 +429,13 @@ The RTL is frozen at commit a03d8cb, and the outline with it:
    * - Item
      - Frozen value
    * - Core
-     - 287.82 x 143.91 um, 41,420.2 um2
+     - 288.90 x 144.45 um, 41,731.6 um2
    * - Die
-     - 289.98 x 146.07 um, 42,357.4 um2
+     - 291.06 x 146.61 um, 42,672.3 um2
    * - Utilization at the floorplan
-     - 54.01% (cells and macros over the core)
+     - 53.90% (cells and macros over the core)
 
-From here on the floorplan stage takes these sizes from flow/settings.tcl instead of computing them, and an RTL change needs a reason from a report, a review or a failing test.
+From here on the floorplan stage takes the core size from flow/settings.tcl instead of computing it, and an RTL change needs a reason from a report, a review or a failing test.
 
 .. list-table::
    :header-rows: 1
@@ -450,19 +450,19 @@ From here on the floorplan stage takes these sizes from flow/settings.tcl instea
      - about 6,000 um2
      - estimate before synthesis
    * - Cell area, synthesized
-     - 7,510 um2
+     - 7,630 um2
      - frozen RTL, floorplan stage
    * - Core at 54%
-     - 287.82 x 143.91 um
+     - 288.90 x 144.45 um
      - frozen outline
    * - Macro share of the core
-     - 35.9%
-     - 14,863 / 41,420
+     - 35.6%
+     - 14,863 / 41,732
    * - Cell density outside the macros
-     - 28.1%
-     - 7,510 / (41,420 - 14,863)
+     - 28.3%
+     - 7,630 / (41,732 - 14,863)
 
-The planned instance count is about 50,000, and ``WALKS`` is set within 56 to 64 to come nearest it. The first synthesis at ``WALKS`` = 64 counted 53,166 cells (run P2), 6% over the plan. A walk costs about 310 cells in the built walk table rather than the 150 of the estimate, so 56 walks would remove about 2,500 cells and land at about 50,700, nearer the plan. We keep 64 for this pass because it gives the larger throughput margin (315 against 276 leaf reads per 1,000 cycles at 192 cycles of host latency) while the bench is still being closed, and the estimate is corrected instead. No logic is added or removed to meet the count.
+The planned instance count is about 50,000, and ``WALKS`` is set within 56 to 64 to come nearest it. The first synthesis at ``WALKS`` = 64 counted 53,166 cells (run P2), 6% over the plan. A walk costs about 310 cells in the built walk table rather than the 150 of the estimate, so 56 walks would remove about 2,500 cells and land at about 50,700, nearer the plan. We keep 64 for this pass because it gives the larger throughput margin (315 against 276 leaf reads per 1,000 cycles at 192 cycles of host latency) while the bench is still being closed, and the estimate is corrected instead. The frozen RTL counts 55,659 cells: the AO22 collar gates and the collar registers kept per macro add about 2,200. No logic is added or removed to meet the count.
 
 Throughput
 ~~~~~~~~~~

@@ -28,13 +28,17 @@ foreach inst [$block getInsts] {
 # OUTLINE
 # The core is a 2:1 rectangle, long side south, sized so that cells and
 # macros fill the set share of it; height and width stay on the row and
-# site grid.
+# site grid. Since RTL freeze the frozen outline is used as it stands.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+if {[info exists frozen_core]} {
+    lassign $frozen_core core_width core_height
+} else {
+    set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+    set core_height [expr {round(sqrt($core_target / $core_aspect) / $row_height) * $row_height}]
+    set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_left $core_margin

@@ -123,10 +123,10 @@ check-sdc: $(FLOW_BUILD)/5_1_gplace.odb
 ci-flow:
 	FLOW_BUILD=$(FLOW_BUILD) PTW_DESIGN_JSON=$(PTW_DESIGN_JSON) bash $(PTW_ROOT)/flow/ci_flow.sh
 
-flow-image: $(FLOW_BUILD)/5_place.odb
-	cd $(PTW_ROOT) && IMAGE_ODB=$< IMAGE_SHAPES=$(FLOW_BUILD)/5_place.shapes $(OPENROAD) flow/image.tcl >/dev/null
-	klayout -zz -r $(PTW_ROOT)/flow/image.py -rd shapes=$(FLOW_BUILD)/5_place.shapes \
-	    -rd png=$(FLOW_BUILD)/5_place.png -rd width=1600 -rd height=820
+flow-image: $(FLOW_BUILD)/final.odb
+	cd $(PTW_ROOT) && IMAGE_ODB=$< IMAGE_SHAPES=$(FLOW_BUILD)/final.shapes $(OPENROAD) flow/image.tcl >/dev/null
+	klayout -zz -r $(PTW_ROOT)/flow/image.py -rd shapes=$(FLOW_BUILD)/final.shapes \
+	    -rd png=$(FLOW_BUILD)/final.png -rd width=1600 -rd height=820
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/*.odb $(FLOW_BUILD)/logs

@@ -18,6 +18,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+        continue
+    }
     if {[[$inst getMaster] isBlock]} {
         set kind macro
     } elseif {[string match TAPCELL* $master]} {

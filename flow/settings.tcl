@@ -1,5 +1,7 @@
 # FLOORPLAN
+# The core outline was frozen with the RTL, at 53.9% of the frozen netlist.
 set core_utilization 0.54
+set frozen_core {288.900 144.450}        ;# width and height, um
 set core_aspect 2.0                      ;# width over height
 set core_margin 1.08                     ;# die edge to core, four rows
 set macro_halo 1.0

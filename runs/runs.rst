@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow or of the bench that decided something. Timing is at SS with 5% OCV and 30 ps uncertainty and ideal clocks (no tree yet), hold at FF; every figure that involves a macro rests on its typical-only view with a 10% derate and is an estimate. Runs are at 8 threads.
+Each row is one run of the flow or of the bench that decided something. Timing is at SS with 5% OCV and 30 ps uncertainty, hold at FF; P1 and P2 have ideal clocks, P3 is timed with the flow's estimates after the tree and at global route, and R1 is the sign-off run's own extraction. Every figure that involves a macro rests on its typical-only view with a 10% derate and is an estimate. Runs are at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -51,5 +51,32 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - n/a
      - n/a
      - `B3: context-fetch join window <b3_context_window.rst>`_
+   * - B4
+     - bench and mutants on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `B4: context fill held joinable <b4_context_hold.rst>`_
+   * - P3
+     - global route (two passes)
+     - -22.8, then +0.4
+     - -112.9, then 0.0
+     - +5.2, then +9.7
+     - 0
+     - not routed
+     - not measured
+     - `P3: scan stitching, clock trees and global routing <p3_clock_tree.rst>`_
+   * - R1
+     - detailed route, GDS, full sign-off
+     - -35.0
+     - -202.5
+     - -2.8
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 23,510 (cells 8,647, macros 14,863)
+     - `R1: first routed layout and the first full sign-off run <r1_first_signoff.rst>`_
 
-Area is the flow's design area of cells and macros after placement.
+Area is the flow's design area of cells and macros after placement, and for R1 the sign-off run's cell area (fill and taps left out) plus the macros.
