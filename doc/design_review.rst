@@ -71,12 +71,12 @@ The plan was reviewed before design work began, by reviewers who had no part in 
      - A 25 fF macro clock pin 42 um from the nearest leaf saw about 74 ps of slew against the kit's 60 ps, and its lag became hold padding at the macro inputs.
      - medium
      - A clock buffer beside each macro clock pin, balanced with the capture registers on the register tree.
-     - Slew and skew at every macro clock pin after the tree, by sign-off and the skew script; no tree is built yet, so this is open
+     - ``make check-targets`` on run R1's layout: every macro clock pin arrives within its registers' arrivals at SS and FF; sign-off's clock slew is 30 ps (run R1)
    * - R1
      - A core reset alone cleared the core's copy of the context base. The intake reopened after the sweep, and the first miss read its context at base 0.
      - high
      - ``miss_ready`` stays low until LOAD has reloaded the settings. The control side reissues LOAD by itself when settings were programmed.
-     - ``+test=resets`` (fails: listed), ``make model``
+     - ``+test=resets``, ``make model``
    * - R2
      - Replayed waiters needed walk entries that finished walks still held. With the table full and waiters on every walk, no entry was ever freed.
      - high

@@ -78,5 +78,14 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0 router violations; DRC and LVS pass
      - 23,510 (cells 8,647, macros 14,863)
      - `R1: first routed layout and the first full sign-off run <r1_first_signoff.rst>`_
+   * - P4
+     - global route of the frozen RTL
+     - +0.1, then -242.5
+     - -108,656 after the second route
+     - -119.4
+     - 0
+     - not routed
+     - not measured
+     - `P4: the frozen RTL to global routing <p4_frozen_rtl.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 the sign-off run's cell area (fill and taps left out) plus the macros.

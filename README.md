@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows run R1 after routing, fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, and the hub's pins in the middle of the south edge.
 
-**Status: not signed off.** RTL freeze is declared at commit 3857bff with the outline below. The first full sign-off run (run R1, on the layout of the RTL before the AO22 collars) passed 21 checks, among them bench, gatesim, coverage, equivalence, RTL match, LVS, DRC, routing, power, IR drop and SDC, and failed on setup (-35 ps), hold (-2.8 ps), port-register skew, slew, port buffers, unlisted constants and crossings. signoff/pending lists every open item with its figure. runs/runs.rst lists the runs and what each found.
+**Status: not signed off.** RTL freeze is declared at commit 3857bff with the outline below. The first full sign-off run (run R1, on the layout of the RTL before the AO22 collars) passed 21 checks, among them bench, gatesim, coverage, equivalence, RTL match, LVS, DRC, routing, power, IR drop and SDC, and failed on setup (-35 ps), hold (-2.8 ps), port-register skew, slew, port buffers, unlisted constants and crossings; the last three are fixed in the configuration and flow. The frozen RTL passes the collar-path check at global route, but its global route does not yet close: incremental repair stops with GRT-0229, and a full second route detours the clock nets (run P4). signoff/pending lists every open item with its figure, and runs/runs.rst lists the runs and what each found.
 
 ## Targets and measured results
 
@@ -17,6 +17,7 @@ The picture shows run R1 after routing, fill left out: the walk-cache row along 
 | BIST run from idle | at most 20,000 cycles | 5,389 | 3857bff, `make bench`; R1 |
 | Bench runs on the RTL | all pass | 10 of 10 | 3857bff, `make bench`; R1 |
 | Bench on the synthesized and the final netlist | all pass | 20 of 20 | R1 |
+| No control output unknown after reset (Icarus, four-state) | all known | passes on R1's final netlist | R1, `make check-reset-x` |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 25 of 30 (one short), 17 of 20 | R1 |
 | Line and branch coverage | 90% | 99.5% and 99.1% | R1 |
 | Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | -35.0 ps (25 endpoints) | R1 |
@@ -27,12 +28,13 @@ The picture shows run R1 after routing, fill left out: the walk-cache row along 
 | Power on the workload | none set | 137.6 mW (macros 109.8 mW, estimated) | R1 |
 | Outline | 2:1, long side south, 54% | frozen core 288.90 x 144.45 um (53.90%) | 3857bff, floorplan stage |
 | Cells | about 50,000 planned | 55,659 synthesized | 3857bff |
-| SLVT share | at most 28% | 7 of 55,883 cells after placement | 3857bff, P3 |
+| SLVT share | at most 28% | 0.17% (97 of 58,313 cells) | R1, `make check-targets` |
 | South pins in the middle half, M5 and M7 | as stated | 555 pins, 72.1 to 216.3 um, M5 and M7 | `make check-floorplan`; R1 |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7 | R1 |
-| Scan chains | 16, lengths within 3% | 16 chains of 646 and 647 flops, shift simulation passes | P3, `make check-scan-shift` |
+| Scan chains | 16, lengths within 3% | 16 chains of 646 and 647 flops; the shift simulation passes on R1's final netlist | R1, `make check-scan-shift` |
+| Macro clock pins on the register tree, both trees at one insertion delay | as planned | every macro clock pin within its registers' arrivals, at SS and FF | R1, `make check-targets` |
 | DRC, LVS, routing | clean | pass (no class of error beyond a stock block's) | R1 |
-| Collar path on the final netlist | one mux level, no BIST gate on read data | R1 fails (803 inputs behind two gates); the AO22 collars of commit a03d8cb fix it by construction, not yet checked on a routed layout | R1 |
+| Collar path on the final netlist | one mux level, no BIST gate on read data | frozen RTL at global route: 2,042 inputs with at most one collar gate, read data clean; R1's older layout fails (803 inputs behind two gates) | P4; R1 |
 
 All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. Run R1 was made from commit 6cd7fed (RTL of commit 6702477), with the fill list and router options of commit a03d8cb; runs/r1_first_signoff.rst has its record.
 
