@@ -194,8 +194,13 @@ read_sdc $root/flow/sdc/ptw.sdc
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
+# The port buffers and the tree change loads, so slew and capacitance are
+# repaired again first. Setup keeps 50 ps in hand, about what the paths
+# into the walk-cache macros lost from here to global routing in run P3,
+# because global routing is not repaired.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_design
+repair_timing -setup -setup_margin 50 -repair_tns 100
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

@@ -12,16 +12,11 @@ file mkdir $build/reports
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
-# REPAIR WITH ROUTED PARASITICS
-# Incremental routing during repair stopped twice with GRT-0229 (an edge
-# usage of 65535 on an uncongested edge), so the design is routed again
-# in full after the repair.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10
-detailed_placement
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion_final.rpt -verbose
+# Repair here, with incremental routing, stopped with GRT-0229 (an edge
+# usage of 65535 on an uncongested edge) on the AO22 collar netlist, and a
+# full second route after repair detoured the clock nets. Timing is
+# repaired after the tree instead, and what the routes still miss is left
+# to the ECO stage on the routed database.
 
 estimate_parasitics -global_routing
 set timing_report $build/reports/groute_timing.rpt

@@ -46,6 +46,7 @@ The fixes that followed, each in the commit named:
 
 * Constant outputs (line-aligned and fixed AXI fields, reserved response bits, OKAY responses) are listed with their reasons, and the two clocks are declared related, since ``clk_ctrl`` is divided 2:1 from ``clk_core`` and edge-aligned with it (commit 6c76c3f).
 * Every port gets its own buffer before the tree (commit 6c76c3f).
+* ``signoff run signoff/ptw.toml -D flow=build/flow2 --only structure,crossings`` with the configuration of commit 6c76c3f on the same layout: both pass (73 constant outputs and 44 unread inputs listed; the clocks are declared related and left to timing).
 * The slew misses are on the select that the completion buffer's collar shares with its write-data logic, which the AO22 collars (commit a03d8cb) replace by a select of the collar's own.
 * The setup misses are the lookup address into the walk-cache macros, the thinnest path since run P1. The ECO stage repairs the routed database on extracted parasitics.
 * The hold miss crosses from ``clk_core`` to ``clk_ctrl``: the extracted ``clk_ctrl`` tree arrives 28 ps after ``clk_core`` at SS, against 12 ps in the estimate that balanced it.

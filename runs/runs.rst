@@ -87,5 +87,14 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not routed
      - not measured
      - `P4: the frozen RTL to global routing <p4_frozen_rtl.rst>`_
+   * - P5
+     - global route of the frozen RTL, repair before routing only
+     - -199.6
+     - -96,497
+     - -68.6
+     - 0
+     - not routed
+     - not measured
+     - `P5: global routing of the frozen RTL without repair <p5_groute_without_repair.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 the sign-off run's cell area (fill and taps left out) plus the macros.
