@@ -6,17 +6,35 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# CLOCK RULES
+# The tree's non-default rules come off before routing, as a guard against
+# the router's usage underflow on clock nets during repair.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "GRT: non-default rule taken off $ndr_nets nets"
+
 # GLOBAL ROUTING
 # The platform's 25% reserve on every layer leaves room for the
 # detailed router's vias on M2 and M3.
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/groute_congestion.rpt -verbose
 
-# Repair here, with incremental routing, stopped with GRT-0229 (an edge
-# usage of 65535 on an uncongested edge) on the AO22 collar netlist, and a
-# full second route after repair detoured the clock nets. Timing is
-# repaired after the tree instead, and what the routes still miss is left
-# to the ECO stage on the routed database.
+# REPAIR WITH ROUTED PARASITICS
+# Buffer removal and gate cloning under incremental routing drove an edge
+# usage below zero (GRT-0228, GRT-0229) on the AO22 collar netlist, so
+# setup repair only sizes, swaps and adds buffers here.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
 estimate_parasitics -global_routing
 set timing_report $build/reports/groute_timing.rpt

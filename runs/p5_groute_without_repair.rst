@@ -25,4 +25,4 @@ Run P4 showed that the frozen RTL's global route could be repaired neither incre
      - 878,184 um, 27.1%
      - 866,502 um, 26.7%
 
-The repair kept only 17 ps of its 50 ps margin, and the global routes then cost far more than the placement estimate showed: the worst path (fill queue to the address of ``u_lower_tag_ram_3``) has an AOI21 driving 29 fF at 370 ps of slew. The register tree also spreads by 207 ps at global route. So the frozen RTL needs timing repair on global-route parasitics, and that needs incremental routing that does not stop with GRT-0229. One more try on this run's tree took the non-default rules off the 10 clock nets that had one before routing (a heap underflow on clock nets was cured that way elsewhere); repair with incremental routing still stopped, with ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (215, 77) usage=65534 limit=3300``, at its first setup pass (-186.0 ps, 1,436 endpoints). Finding the cause is the next step. The flow keeps this run's stages, because they reach detailed routing, and the ECO stage is left to repair the routed database.
+The repair kept only 17 ps of its 50 ps margin, and the global routes then cost far more than the placement estimate showed: the worst path (fill queue to the address of ``u_lower_tag_ram_3``) has an AOI21 driving 29 fF at 370 ps of slew. The register tree also spreads by 207 ps at global route. So the frozen RTL needs timing repair on global-route parasitics, and that needs incremental routing that does not stop with GRT-0229. One more try on this run's tree took the non-default rules off the 10 clock nets that had one before routing (a heap underflow on clock nets was cured that way elsewhere); repair with incremental routing still stopped, with ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (215, 77) usage=65534 limit=3300``, at its first setup pass (-186.0 ps, 1,436 endpoints). Run P6 found the way round it. The tree stage of this run is kept.

@@ -96,5 +96,14 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not routed
      - not measured
      - `P5: global routing of the frozen RTL without repair <p5_groute_without_repair.rst>`_
+   * - P6
+     - global route of the frozen RTL, incremental repair without buffer removal
+     - -90.8
+     - -1,683
+     - -29.7
+     - 0
+     - not routed
+     - not measured
+     - `P6: global-route repair of the frozen RTL without buffer removal <p6_incremental_repair.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 the sign-off run's cell area (fill and taps left out) plus the macros.

@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows run R1 after routing, fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, and the hub's pins in the middle of the south edge.
 
-**Status: not signed off.** RTL freeze is declared at commit 3857bff with the outline below. The first full sign-off run (run R1, on the layout of the RTL before the AO22 collars) passed 21 checks, among them bench, gatesim, coverage, equivalence, RTL match, LVS, DRC, routing, power, IR drop and SDC, and failed on setup (-35 ps), hold (-2.8 ps), port-register skew, slew, port buffers, unlisted constants and crossings; the last three are fixed in the configuration and flow. The frozen RTL passes the collar-path check at global route, but its global route does not yet close: incremental repair stops with GRT-0229, and a full second route detours the clock nets (run P4). signoff/pending lists every open item with its figure, and runs/runs.rst lists the runs and what each found.
+**Status: not signed off.** RTL freeze is declared at commit 3857bff with the outline below. The first full sign-off run (run R1, on the layout of the RTL before the AO22 collars) passed 21 checks, among them bench, gatesim, coverage, equivalence, RTL match, LVS, DRC, routing, power, IR drop and SDC, and failed on setup (-35 ps), hold (-2.8 ps), port-register skew, slew, port buffers, unlisted constants and crossings; the last three are fixed in the configuration and flow. The frozen RTL passes the collar-path check at global route. Its global route is repaired with incremental routing once buffer removal is left out (the removal drove the router's edge usage below zero, GRT-0229), and reads -90.8 ps at global route (run P6); it is not detail-routed yet. signoff/pending lists every open item with its figure, and runs/runs.rst lists the runs and what each found.
 
 ## Targets and measured results
 
