@@ -93,6 +93,8 @@ package ptw_model_pkg;
 
   // RESULT OF ONE WALK
   class ptw_walk;
+    bit [8:0] region;
+    bit [35:0] vpn;
     bit [95:0] rsp;
     bit [63:0] lines[$];      // host lines of a cold walk, in order
     int kinds[$];
@@ -128,6 +130,8 @@ package ptw_model_pkg;
       bit [1:0] region_rights;
       int level;
 
+      result.region = region;
+      result.vpn = vpn;
       result.reaches_leaf = 0;
       result.leaf_line = '0;
 

@@ -64,7 +64,11 @@ module ptw_tb_host
   int errors;
   longint reads_kind[KINDS];
   int line_reads[bit [63:0]];
+  int slow_once[bit [63:0]];             // by line: latency of its next read only
+  int slow_line[bit [63:0]];             // by line: latency of its later reads
   int stray_pending;
+  int stray_ids[$];          // directed stray beats, each on its own ID
+  bit stray_lasts[$];
   int strays_since_reset;
   bit next_first;            // the beat presented next is the first of a line
   longint last_ar_cycle[bit [63:0]];     // by line: cycle of the last AR handshake
@@ -135,6 +139,16 @@ module ptw_tb_host
   task automatic inject_stray();
     stray_pending++;
   endtask
+
+  // A stray beat on one ID, sent when no read is due; last gives its RLAST.
+  task automatic inject_stray_on(int id, bit last);
+    stray_ids.push_back(id);
+    stray_lasts.push_back(last);
+  endtask
+
+  function automatic int strays_waiting();
+    return stray_pending + stray_ids.size();
+  endfunction
 
   function automatic int outstanding();
     int count = 0;
@@ -212,6 +226,8 @@ module ptw_tb_host
     if (!rst_n || !armed) begin
       clear_reads();
       beat_stray = 0;
+      stray_ids.delete();
+      stray_lasts.delete();
       next_first = 0;
       strays_since_reset = 0;
       next_rvalid = noise ? 1'($urandom) : 1'b0;
@@ -264,7 +280,14 @@ module ptw_tb_host
         busy[arid] = 1;
         line[arid] = key;
         issued[arid] = cycle;
-        due[arid] = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
+        if (slow_once.exists(key)) begin
+          due[arid] = cycle + slow_once[key];
+          slow_once.delete(key);
+        end else if (slow_line.exists(key)) begin
+          due[arid] = cycle + slow_line[key];
+        end else begin
+          due[arid] = cycle + latency + (jitter > 0 ? $urandom_range(jitter) : 0);
+        end
         beats_sent[arid] = 0;
         error[arid] = image.error_of(key);
         id_errors[arid][error[arid]]++;
@@ -287,7 +310,14 @@ module ptw_tb_host
         next_rvalid = 0;
         next_rlast = 0;
         next_first = 0;
-        if (stray_pending > 0 && (id < 0 || $urandom_range(3) == 0)) begin
+        if (stray_ids.size() > 0 && id < 0 && !busy[stray_ids[0]] && !(arvalid && arid == 6'(stray_ids[0]))) begin
+          beat_stray = 1;
+          next_rvalid = 1;
+          next_rid = 6'(stray_ids.pop_front());
+          next_rdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          next_rresp = 2'b00;
+          next_rlast = stray_lasts.pop_front();
+        end else if (stray_pending > 0 && (id < 0 || $urandom_range(3) == 0)) begin
           stray = free_id();
           if (stray >= 0) begin
             stray_pending--;
@@ -303,6 +333,11 @@ module ptw_tb_host
         if (id >= 0) begin
           present_beat(id);
           next_first = (beats_sent[id] == 0);
+        end else if (!next_rvalid) begin
+          next_rid = 6'($urandom);
+          next_rdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+          next_rresp = 2'($urandom);
+          next_rlast = 1'($urandom);
         end
       end
       next_arready = ($urandom_range(99) >= ar_stall_pct);

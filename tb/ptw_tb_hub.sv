@@ -199,6 +199,38 @@ module ptw_tb_hub
     presenting = 0;
   endfunction
 
+  // Expected response of an outstanding miss walked again from the current image.
+  function automatic void reexpect(int tag);
+    ptw_walk walk;
+    ptw_walk old;
+    if (!expected.exists(tag)) begin
+      fail($sformatf("tag %0d has no outstanding miss to walk again", tag));
+      return;
+    end
+    old = expected[tag];
+    walk = ptw_model::walk(image, ctx_base, old.region, old.vpn, 12'(tag));
+    foreach (walk.lines[i]) begin
+      if (line_need.exists(walk.lines[i]))
+        line_need[walk.lines[i]]++;
+      else
+        line_need[walk.lines[i]] = 1;
+    end
+    foreach (old.lines[i]) begin
+      line_need[old.lines[i]]--;
+      if (line_need[old.lines[i]] == 0)
+        line_need.delete(old.lines[i]);
+    end
+    if (old.reaches_leaf && leaf_watch.exists(old.leaf_line))
+      foreach (leaf_watch[old.leaf_line][i])
+        if (leaf_watch[old.leaf_line][i] == tag) begin
+          leaf_watch[old.leaf_line].delete(i);
+          break;
+        end
+    if (walk.reaches_leaf)
+      leaf_watch[walk.leaf_line].push_back(tag);
+    expected[tag] = walk;
+  endfunction
+
   function automatic void answer(bit [95:0] word);
     int tag = int'(word[57:46]);
     ptw_walk walk;

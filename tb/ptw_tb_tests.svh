@@ -353,15 +353,19 @@
     int worst = 0;
     int ra = 30;
     bit [35:0] span = vpn_of(4, 4, 4, 0);
-    bit [35:0] spans[$];
     counts_t prior;
     int tag;
     longint released_at;
     bit [31:0] value;
+    ptw_tables tables_high;
 
     host_plain();
-    spans = '{span};
-    region_with_spans(ra, 0, 0, 2'b11, spans);
+    // The region's four tables are the top pages of the address space, so
+    // the pointers that its walks fill have their high bits set when a
+    // memory test starts after them.
+    tables_high = new(image, BASE, 64'h000F_FFFF_FFFF_C000, 64'(seed) * 11 + 7);
+    tables_high.region(ra, 1, 0, 0, 2'b11);
+    tables_high.map_table(ra, span);
     traffic_regions(32);
 
     // from idle by register, a warm region then walked cold (L5)
@@ -533,6 +537,48 @@
                        u_hub.accepted_at[late] - u_host.last_beat_cycle[l2_line], k));
     end
 
+    // A stream of misses, one per cycle, to other 2 MB spans of the 1 GB span
+    // whose level-4 line is arriving for a walk. Past its context fetch that
+    // walk is joined only on its own 2 MB span, so none of them joins.
+    begin
+      bit [35:0] walk_vpn = vpn_of(4, 2, 0, 1);
+      bit [63:0] l4_line;
+      int reads_before;
+      int stream = 40;
+      int waited = 0;
+      longint target;
+      r = 55;
+      tables.region(r, 1, 0, 0, 2'b11);
+      tables.map_random(r, vpn_of(4, 1, 0, 1));
+      for (int c = 0; c <= stream; c++)
+        tables.map_random(r, vpn_of(4, 2, c, 1));
+      void'(u_hub.send(r, vpn_of(4, 1, 0, 1)));
+      wait_idle("stream warm-up");
+      l4_line = line_of(tables.entry_address(r, walk_vpn, 4));
+      reads_before = u_host.reads_of(l4_line);
+      snapshot(prior);
+      read_joins(joins_before);
+      @(negedge clk_core);
+      void'(u_hub.send(r, walk_vpn));
+      while (u_host.reads_of(l4_line) == reads_before && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      target = u_host.last_ar_cycle[l4_line] + u_host.latency + 1;
+      while (cycle < target - 8)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      for (int c = 1; c <= stream; c++)
+        void'(u_hub.send(r, vpn_of(4, 2, c, 1)));
+      wait_idle("stream of other 2 MB spans");
+      expect_reads(prior, $sformatf("%0d misses to other 2 MB spans around a walk's level-4 line", stream),
+                   0, stream + 1, stream + 1, stream + 1, stream + 1);
+      read_joins(joins_after);
+      if (joins_after != joins_before)
+        fail($sformatf("misses to other 2 MB spans around a walk's level-4 line: JOINS rose by %0d; a walk past its context is joined only on its own span",
+                       joins_after - joins_before));
+    end
+
     // joins on a context fetch, with one more miss in each cycle around the context's arrival
     for (int k = -6; k <= 10; k++) begin
       int n = 1 + (k + 6) % 5;
@@ -688,6 +734,58 @@
     // shared 1 GB span; so they read only their own 2 MB span's level 2.
     expect_reads(prior, "4 KB pages of two 2 MB spans while the context is fetched", 1, 1, 1, 2, 4);
 
+    // More keys than the 1,024 entries of a level, so that some set must
+    // evict. Every translation is checked, and a second pass over the same
+    // keys must walk again for at least the keys that did not fit.
+    begin
+      int per_region = 342;
+      int keys = 3 * per_region;
+      command(OP_FLUSH, 0, "FLUSH before eviction");
+      for (int g = 0; g < 3; g++) begin
+        tables.region(56 + g, 1, 1, 1, 2'b11);
+        for (int s = 0; s < per_region; s++) begin
+          tables.map_random(56 + g, vpn_of(0, s, 1, 0));
+          tables.map_random(56 + g, vpn_of(0, s, 2, 0));
+        end
+        void'(u_hub.send(56 + g, vpn_of(0, 0, 1, 0)));
+      end
+      wait_idle("upper eviction warm-up");
+      for (int pass = 1; pass <= 2; pass++) begin
+        snapshot(prior);
+        for (int s = 0; s < per_region; s++)
+          for (int g = 0; g < 3; g++)
+            void'(u_hub.send(56 + g, vpn_of(0, s, pass, 0)));
+        wait_idle("upper eviction");
+        expect_reads(prior, $sformatf("pass %0d over %0d upper keys", pass, keys), 0, 0, -1, 0, keys);
+        if (pass == 2 && (reads_since(prior, KIND_L3) < keys - 1024 || reads_since(prior, KIND_L3) > keys))
+          fail($sformatf("second pass over %0d upper keys read level 3 %0d times; at least %0d keys cannot be cached",
+                         keys, reads_since(prior, KIND_L3), keys - 1024));
+      end
+
+      r = 59;
+      tables.region(r, 1, 0, 0, 2'b11);
+      for (int g = 0; g < 3; g++)
+        for (int s = 0; s < per_region; s++) begin
+          tables.map_random(r, vpn_of(1, g, s, 1));
+          tables.map_random(r, vpn_of(1, g, s, 2));
+        end
+      for (int g = 0; g < 3; g++)
+        void'(u_hub.send(r, vpn_of(1, g, 0, 1)));
+      wait_idle("lower eviction warm-up");
+      for (int pass = 1; pass <= 2; pass++) begin
+        snapshot(prior);
+        for (int s = 0; s < per_region; s++)
+          for (int g = 0; g < 3; g++)
+            void'(u_hub.send(r, vpn_of(1, g, s, pass)));
+        wait_idle("lower eviction");
+        expect_reads(prior, $sformatf("pass %0d over %0d lower keys", pass, keys), 0, 0, 0, -1, keys);
+        if (pass == 2 && (reads_since(prior, KIND_L2) < keys - 1024 || reads_since(prior, KIND_L2) > keys))
+          fail($sformatf("second pass over %0d lower keys read level 2 %0d times; at least %0d keys cannot be cached",
+                         keys, reads_since(prior, KIND_L2), keys - 1024));
+      end
+      check_counters("eviction");
+    end
+
     // (b) a full table: every walk carries two waiters
     r = 50;
     tables.region(r, 1, 0, 0, 2'b11);
@@ -724,6 +822,187 @@
   endtask
 
   // ---------------------------------------------------------------- FAULTS AND HOST ERRORS
+
+  // The first read of a line fails and later reads are good. The first miss
+  // owns the walk and gets HOST_ERROR; the others joined it and are walked
+  // again on their own, so each reads the line itself and translates.
+  task automatic first_read_fails(int region, bit [35:0] span, int level, int count, output int tags[$]);
+    bit [63:0] bad_line;
+    int reads_before;
+    int waited = 0;
+    bad_line = level == 0 ? line_of(tables.context_address(region)) : line_of(tables.entry_address(region, span, level));
+    reads_before = u_host.reads_of(bad_line);
+    image.set_error(bad_line, ERR_SLVERR_FIRST);
+    tags.delete();
+    @(negedge clk_core);
+    for (int j = 0; j < count; j++)
+      tags.push_back(u_hub.send(region, span | 36'(j + 1)));
+    while (u_host.reads_of(bad_line) == reads_before && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    image.set_error(bad_line, ERR_NONE);
+    for (int j = 1; j < count; j++)
+      u_hub.reexpect(tags[j]);
+  endtask
+
+  // One walk with two waiters for every walk but one, faulted and good walks
+  // in turn. The first read of a faulted walk's level-2 line fails, and its
+  // waiters are walked again on their own, each with its own reads. One read
+  // of each walk is slow, so that every waiter is placed before any walk
+  // ends, the first good walks end ahead of the faulted ones, and a good walk
+  // ends last. AR is held off meanwhile, so the waiters of the first good
+  // walks fill the read path and the others queue until every walk has ended.
+  // The waiters take every other waiter slot, the newest ones the even slots,
+  // or with three waiters on the first walk the odd ones.
+  task automatic waiter_round(int region, int l3, bit shift, bit good_parity, string what);
+    counts_t prior;
+    longint joins_before;
+    int owners = walks - 1;
+    int owner_tags[$];
+    int waiters[$];
+    bit [63:0] error_lines[$];
+    int faulted_waiters = 0;
+    int good_waiters = 0;
+    int good_walks = 0;
+    int waited = 0;
+    bit pending = 1;
+    bit [35:0] warm = vpn_of(7, l3, 1, 1);
+    for (int i = 0; i < owners; i++)
+      for (int p = 1; p <= 4; p++)
+        tables.map_random(region, vpn_of(7, l3, 8 * i, p));
+    tables.map_random(region, warm);
+    void'(u_hub.send(region, warm));
+    wait_idle({what, " warm-up"});
+    for (int i = 0; i < owners; i++) begin
+      bit [35:0] span = vpn_of(7, l3, 8 * i, 0);
+      if (i % 2 == int'(good_parity)) begin
+        u_host.slow_once[line_of(tables.leaf_address(region, span | 36'd1))] = i >= owners - 2 ? 2700 : 2000;
+      end else begin
+        error_lines.push_back(line_of(tables.entry_address(region, span, 2)));
+        image.set_error(error_lines[$], ERR_SLVERR_FIRST);
+        u_host.slow_once[error_lines[$]] = 2500;
+      end
+    end
+    snapshot(prior);
+    read_joins(joins_before);
+
+    // place every walk and its waiters
+    for (int i = 0; i < owners; i++) begin
+      bit good = i % 2 == int'(good_parity);
+      int count = (shift && i == 0) ? 3 : 2;
+      bit [35:0] span = vpn_of(7, l3, 8 * i, 0);
+      @(negedge clk_core);
+      owner_tags.push_back(u_hub.send(region, span | 36'd1));
+      for (int j = 0; j < count; j++) begin
+        int tag;
+        core_cycles(6);
+        @(negedge clk_core);
+        tag = u_hub.send(region, span | 36'(j + 2));
+        if (!good)
+          waiters.push_back(tag);
+      end
+      if (good) begin
+        good_walks++;
+        good_waiters += count;
+      end else begin
+        faulted_waiters += count;
+      end
+      core_cycles(6);
+    end
+
+    // Every slow read issued, the failing lines are good again. The waiters
+    // run again as walks free up, some hundreds of cycles apart, so the reads
+    // that they repeat are made slow enough that no fill of the first one
+    // shows to the next.
+    while (pending && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+      pending = u_host.slow_once.num() > 0;
+    end
+    if (pending)
+      fail($sformatf("%s: %0d slow reads never issued", what, u_host.slow_once.num()));
+    foreach (error_lines[i]) begin
+      image.set_error(error_lines[i], ERR_NONE);
+      u_host.slow_line[error_lines[i]] = 1200;
+    end
+    foreach (waiters[i])
+      u_hub.reexpect(waiters[i]);
+
+    // AR held off while the walks end
+    u_host.ar_stall_pct = 100;
+    foreach (owner_tags[i])
+      wait_tag(owner_tags[i], what, 4000);
+    core_cycles(30);
+    u_host.ar_stall_pct = 0;
+    wait_idle(what);
+    u_host.slow_line.delete();
+    expect_reads(prior, $sformatf("%s (waiters of a faulted walk are walked again on their own)", what), 0, 0, 0,
+                 error_lines.size() + faulted_waiters + good_walks, faulted_waiters + good_walks + good_waiters);
+    check_joins(joins_before, faulted_waiters + good_waiters, what);
+  endtask
+
+  // One walk with two waiters for every walk but one, each walk fetching the
+  // context of a cold region of its own, with its waiters in another 1 GB
+  // span. When they run again, the second joins the walk of the first. The
+  // owners' leaf reads are slow, so every waiter is placed before any walk
+  // ends, and the level-3 line that the waiters need is slow, so that its
+  // fill never shows to the second before it looks up.
+  task automatic context_round(int first_region, bit shift, string what);
+    counts_t prior;
+    longint joins_before;
+    longint joins_after;
+    int owners = walks - 1;
+    int waiters = 0;
+    int waited = 0;
+    bit pending = 1;
+    bit [63:0] replay_lines[$];
+    for (int i = 0; i < owners; i++) begin
+      tables.region(first_region + i, 1, 1, 1, 2'b11);
+      tables.map_random(first_region + i, vpn_of(0, 1, 0, 0));
+      for (int p = 1; p <= 3; p++)
+        tables.map_random(first_region + i, vpn_of(0, 2, p, 0));
+      u_host.slow_once[line_of(tables.leaf_address(first_region + i, vpn_of(0, 1, 0, 0)))] = 1800;
+      replay_lines.push_back(line_of(tables.entry_address(first_region + i, vpn_of(0, 2, 0, 0), 3)));
+    end
+    snapshot(prior);
+    read_joins(joins_before);
+    for (int i = 0; i < owners; i++) begin
+      int count = (shift && i == 0) ? 3 : 2;
+      @(negedge clk_core);
+      void'(u_hub.send(first_region + i, vpn_of(0, 1, 0, 0)));
+      for (int j = 0; j < count; j++) begin
+        core_cycles(6);
+        @(negedge clk_core);
+        void'(u_hub.send(first_region + i, vpn_of(0, 2, j + 1, 0)));
+      end
+      waiters += count;
+      core_cycles(6);
+    end
+    while (pending && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+      pending = u_host.slow_once.num() > 0;
+    end
+    if (pending)
+      fail($sformatf("%s: %0d slow reads never issued", what, u_host.slow_once.num()));
+    foreach (replay_lines[i])
+      u_host.slow_line[replay_lines[i]] = 800;
+    wait_idle(what);
+    u_host.slow_line.delete();
+    expect_reads(prior, $sformatf("%s (waiters of a good walk join again when they run again)", what),
+                 owners, 0, 2 * owners, 0, owners + waiters);
+    read_joins(joins_after);
+    if (joins_after - joins_before < waiters || joins_after - joins_before > 2 * waiters)
+      fail($sformatf("%s: JOINS rose by %0d, expected %0d new misses joined", what, joins_after - joins_before, waiters));
+  endtask
+
+  task automatic check_joins(longint joins_start, int expected, string what);
+    longint after;
+    read_joins(after);
+    if (after - joins_start != longint'(expected))
+      fail($sformatf("%s: JOINS rose by %0d, expected %0d", what, after - joins_start, expected));
+  endtask
 
   task automatic test_faults();
     counts_t prior;
@@ -788,6 +1067,95 @@
     for (int i = 0; i < 3; i++)
       void'(u_hub.send(r, vpn_of(2, 1, 0, 10 + i)));
     wait_idle("joined misses of faulting walks");
+
+    // a level-2 line and a context line that fail only on their first read
+    begin
+      int tags[$];
+      longint joins_before;
+      r = 60;
+      span = vpn_of(5, 5, 1, 0);
+      tables.region(r, 1, 0, 0, 2'b11);
+      tables.map_table(r, vpn_of(5, 5, 0, 0));
+      tables.map_table(r, span);
+      void'(u_hub.send(r, vpn_of(5, 5, 0, 1)));
+      wait_idle("first-read failure warm-up");
+      snapshot(prior);
+      read_joins(joins_before);
+      first_read_fails(r, span, 2, 5, tags);
+      wait_idle("level-2 line failing on its first read");
+      expect_reads(prior, "five misses on a level-2 line failing once (Walk sharing and ordering: joined misses of a faulted walk are walked again on their own)",
+                   0, 0, 0, 5, 4);
+      check_joins(joins_before, 4, "five misses on a level-2 line failing once");
+
+      r = 64;
+      span = vpn_of(0, 3, 3, 0);
+      tables.region(r, 1, 1, 1, 2'b10);
+      tables.map_random(r, span);
+      snapshot(prior);
+      read_joins(joins_before);
+      first_read_fails(r, span, 0, 4, tags);
+      wait_idle("context line failing on its first read");
+      expect_reads(prior, "four misses on a context line failing once (Walk sharing and ordering: joined misses of a faulted walk are walked again on their own)",
+                   4, 0, 3, 0, 3);
+      check_joins(joins_before, 3, "four misses on a context line failing once");
+    end
+
+    // waiters of faulted and good walks on every waiter slot
+    r = 72;
+    tables.region(r, 1, 0, 0, 2'b11);
+    waiter_round(r, 1, 0, 1, "walks with two waiters, odd ones good");
+    waiter_round(r, 2, 0, 0, "walks with two waiters, even ones good");
+    waiter_round(r, 3, 1, 1, "walks with two waiters after one with three, odd ones good");
+    waiter_round(r, 4, 1, 0, "walks with two waiters after one with three, even ones good");
+    note("context rounds");
+    context_round(320, 0, "walks on cold contexts with two waiters");
+    context_round(384, 1, "walks on cold contexts with two waiters after one with three");
+
+    // The faulted walk's waiters queue behind a long replay stalled on AR,
+    // and a good walk with waiters is released behind them before they run.
+    begin
+      int tags[$];
+      longint joins_before;
+      bit [35:0] span_x = vpn_of(6, 6, 1, 0);
+      bit [35:0] span_s = vpn_of(6, 6, 2, 0);
+      bit [35:0] span_f = vpn_of(6, 6, 9, 0);
+      bit [63:0] leaf_s;
+      int s_owner;
+      int waited = 0;
+      r = 68;
+      tables.region(r, 1, 0, 0, 2'b11);
+      tables.map_table(r, vpn_of(6, 6, 0, 0));
+      tables.map_table(r, span_x);
+      tables.map_table(r, span_s);
+      tables.map_table(r, span_f);
+      leaf_s = line_of(tables.leaf_address(r, span_s | 36'd1));
+      void'(u_hub.send(r, vpn_of(6, 6, 0, 1)));
+      wait_idle("replay order warm-up");
+      snapshot(prior);
+      read_joins(joins_before);
+      @(negedge clk_core);
+      for (int j = 0; j < 13; j++)
+        void'(u_hub.send(r, span_x | 36'(j + 1)));
+      core_cycles(130);
+      @(negedge clk_core);
+      s_owner = u_hub.send(r, span_s | 36'd1);
+      for (int j = 1; j < 4; j++)
+        void'(u_hub.send(r, span_s | 36'(j + 1)));
+      core_cycles(130);
+      first_read_fails(r, span_f, 2, 4, tags);
+      while (u_host.reads_of(leaf_s) == 0 && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      u_host.ar_stall_pct = 100;
+      wait_tag(s_owner, "good walk released behind a faulted one", 2000);
+      core_cycles(30);
+      u_host.ar_stall_pct = 0;
+      wait_idle("faulted and good lists behind a stalled replay");
+      expect_reads(prior, "faulted list between a stalled replay and a good list (its waiters are walked again on their own)",
+                   0, 0, 0, 6, 20);
+      check_joins(joins_before, 18, "faulted list between a stalled replay and a good list");
+    end
 
     // three-level 2 MB region: level 3 and leaf not present
     r = 53;
@@ -862,6 +1230,22 @@
       void'(u_hub.send(error_regions[i], error_vpns[i] | 36'd3));
     u_host.inject_stray();
     wait_idle("after host errors");
+
+    // stray beats without RLAST on every ID, each followed by one with RLAST
+    for (int id = 0; id < walks; id++) begin
+      u_host.inject_stray_on(id, 0);
+      u_host.inject_stray_on(id, 1);
+    end
+    begin
+      int waited = 0;
+      while (u_host.strays_waiting() > 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end
+    core_cycles(8);
+    check_counters("stray beats without RLAST on every ID");
+    command(OP_FLUSH, 0, "FLUSH after stray beats without RLAST (Host read port: no read is outstanding)", 3000);
 
     // every kind of bad line on reads of every ID
     r = 56;
@@ -1511,12 +1895,12 @@
         test_bist();
       end
       "joins": begin
-        max_cycles = 60000;
+        max_cycles = 120000;
         bring_up();
         test_joins();
       end
       "faults": begin
-        max_cycles = 60000;
+        max_cycles = 100000;
         bring_up();
         test_faults();
       end
