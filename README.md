@@ -12,13 +12,13 @@ The picture shows run R1 after routing, fill left out: the walk-cache row along 
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 307 | 3857bff, `make bench`; R1 |
-| Double-hit leaf AR latency | at most 7 cycles | 5 | 3857bff, `make bench`; R1 |
-| BIST run from idle | at most 20,000 cycles | 5,389 | 3857bff, `make bench`; R1 |
-| Bench runs on the RTL | all pass | 10 of 10 | 3857bff, `make bench`; R1 |
+| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 (307 in R1) | e18a57e, `signoff run --only design,bench,mutants`; R1 |
+| Double-hit leaf AR latency | at most 7 cycles | 5 | e18a57e; R1 |
+| BIST run from idle | at most 20,000 cycles | 5,389 | e18a57e; R1 |
+| Bench runs on the RTL | all pass | 10 of 10 | e18a57e; R1 |
 | Bench on the synthesized and the final netlist | all pass | 20 of 20 | R1 |
 | No control output unknown after reset (Icarus, four-state) | all known | passes on R1's final netlist | R1, `make check-reset-x` |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 25 of 30 (one short), 17 of 20 | R1 |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 28 of 30 and 19 of 20 on the frozen RTL | e18a57e |
 | Line and branch coverage | 90% | 99.5% and 99.1% | R1 |
 | Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | -35.0 ps (25 endpoints) | R1 |
 | Hold WNS at FF | not negative | -2.8 ps (one endpoint) | R1 |
