@@ -105,5 +105,14 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not routed
      - not measured
      - `P6: global-route repair of the frozen RTL without buffer removal <p6_incremental_repair.rst>`_
+   * - B5
+     - bench and mutants on the frozen RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `B5: tests for the mutant survivors <b5_mutant_tests.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 the sign-off run's cell area (fill and taps left out) plus the macros.

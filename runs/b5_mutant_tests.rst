@@ -1,0 +1,17 @@
+B5: tests for the mutant survivors
+==================================
+
+The bench gained directed cases for what the survivors of runs B2 and R1 changed: the waiter-list start and solo flags under context-fetch joins, a walk's context state at allocation, the overrun flag of high read IDs, and BIST runs that observe each collar's fail bit over AXI4-Lite. ``signoff run signoff/ptw.toml --only design,bench,mutants`` on the frozen RTL with the bench of commit e18a57e:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        14 of 14 items passed, 71 s
+   FAIL  mutants      2 of 3 items passed, 215 s
+           fail pending/*: nothing fails under the pending row ptw:mutants: remove the row
+           note: survivor 4 (all): rtl/ptw_collar_mux.sv:16: u_core.u_host_read.beat_data_q[118] inverted at pin A1 of u_core.u_host_read.u_cbuf_ram_0.u_select.g_bit[118].u_select
+           note: survivor 16 (all): rtl/ptw_index_hash.sv:12: bit 6 of 'vpn[16:9] ^ vpn[24:17]' inverted
+           note: survivor 98 (control): rtl/ptw_misr.sv:66: u_lower_tag_ram_0.u_misr.check_valid stuck at 0
+   figures: bench_leaf_reads_per_kcycle=306 bench_double_hit_cycles=5 bench_bist_cycles=5389
+
+28 of 30 mutants are caught over all modules (93.3%, 26 needed) and 19 of 20 in control logic (95%, 14 needed), so the pending row was removed. The remaining survivors are a consistent change of one set-index bit (every access moves alike), one completion-buffer data bit into its collar gate, and one MISR check enable; each still wants a better test. The workload figure moved from 307 to 306 because the bench's random state differs with the added cases.
