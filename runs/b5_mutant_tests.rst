@@ -1,7 +1,7 @@
 B5: tests for the mutant survivors
 ==================================
 
-The bench gained directed cases for what the survivors of runs B2 and R1 changed: the waiter-list start and solo flags under context-fetch joins, a walk's context state at allocation, the overrun flag of high read IDs, and BIST runs that observe each collar's fail bit over AXI4-Lite. ``signoff run signoff/ptw.toml --only design,bench,mutants`` on the frozen RTL with the bench of commit e18a57e:
+The bench gained directed cases aimed at the survivors of runs B2 and R1, among them: a waiter round with faulted and good walks in turn and two waiters on every walk (the waiter-list start and solo flags), a failing first read whose joined misses are walked again on their own, a stream of misses to other 2 MB spans while a walk's level-4 line arrives, more keys than a level holds so that sets must evict, and a memory test started after walks that fill pointers with their high bits set. ``signoff run signoff/ptw.toml --only design,bench,mutants`` on the frozen RTL with the bench of commit e18a57e:
 
 .. code-block:: text
 
