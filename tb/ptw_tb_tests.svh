@@ -1107,7 +1107,6 @@
     waiter_round(r, 2, 0, 0, "walks with two waiters, even ones good");
     waiter_round(r, 3, 1, 1, "walks with two waiters after one with three, odd ones good");
     waiter_round(r, 4, 1, 0, "walks with two waiters after one with three, even ones good");
-    note("context rounds");
     context_round(320, 0, "walks on cold contexts with two waiters");
     context_round(384, 1, "walks on cold contexts with two waiters after one with three");
 
