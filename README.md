@@ -19,7 +19,7 @@ The picture shows run R1 after routing, fill left out: the walk-cache row along 
 | Bench on the synthesized and the final netlist | all pass | 20 of 20 | R1 |
 | No control output unknown after reset (Icarus, four-state) | all known | passes on R1's final netlist | R1, `make check-reset-x` |
 | Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 28 of 30 and 19 of 20 on the frozen RTL | e18a57e |
-| Line and branch coverage | 90% | 99.5% and 99.1% | R1 |
+| Line and branch coverage | 90% | 100% and 99.8% on the frozen RTL (99.5% and 99.1% in R1) | 8d04bd2, `signoff run --only coverage`; R1 |
 | Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | -35.0 ps (25 endpoints) | R1 |
 | Hold WNS at FF | not negative | -2.8 ps (one endpoint) | R1 |
 | Shift mode setup and hold | not negative | +4.63 ns setup at SS, hold -2.8 ps at FF | R1 |
