@@ -150,7 +150,7 @@ reason = "lockup latches where a scan chain passes from clk_ctrl flops to clk_co
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "the block has no clock gates yet, and scan_mode is kept as their test enable at the test controller's pin"
+reason = "scan_mode is a port of the scan interface that the chip's test controller drives, and it is the test enable of any clock gate; this version has no clock gate (synthesis infers none and the flow bars the ICG cell), so no logic reads it"
 
 [[allow]]
 what = "unread_input"

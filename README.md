@@ -46,6 +46,16 @@ Every figure below is from run R6 (commit 41e504e) unless the row names another 
 
 All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. The flow stages up to placement ran at commit a57dbed, whose stage scripts for those stages equal those of 41e504e; the later stages, hand-off, sign-off and own checks ran at 41e504e.
 
+Sign-off reports five checks as not applicable, each with its own reason:
+
+| Check | Reason that sign-off gives |
+|---|---|
+| frozen | the configuration freezes nothing (no ECO on a frozen database has its own configuration yet) |
+| antenna | the kit has no antenna rules |
+| rebuilt | no `[[rebuilt]]` view is listed |
+| levels | no macro is a hardened block with a GDS and no netlist (the block is flat, and its SRAMs are the kit's macros) |
+| faults | no `[[fault]]` is listed for this run |
+
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off of this project: only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, OpenROAD, Yosys with read_slang, Verilator 5, KLayout, Icarus Verilog, Python 3, and for `make model` the Debian package `rumur` and a C compiler.
