@@ -50,7 +50,7 @@ Sign-off reports five checks as not applicable, each with its own reason:
 
 | Check | Reason that sign-off gives |
 |---|---|
-| frozen | the configuration freezes nothing (no ECO on a frozen database has its own configuration yet) |
+| frozen | the configuration freezes nothing (the ECO stage is a step of the flow that `make signoff` runs, not a change to a frozen database) |
 | antenna | the kit has no antenna rules |
 | rebuilt | no `[[rebuilt]]` view is listed |
 | levels | no macro is a hardened block with a GDS and no netlist (the block is flat, and its SRAMs are the kit's macros) |
