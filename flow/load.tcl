@@ -44,13 +44,34 @@ set_dont_use $::env(FLOW_DONT_USE)
 # PARASITIC ESTIMATES
 source $platform/setRC.tcl
 
-# Extracted signal wires of this design carry 7 to 16% more capacitance than
-# the platform's placement estimate on nets of 1 to 30 fF (run R1, 59,424
-# nets, scripts/calibrate_rc.py), so the estimate is raised by 10%.
-set_wire_rc -signal -resistance [expr {1.10 * 3.23151e-02}] -capacitance [expr {1.10 * 1.73323e-01}]
+# Per-layer figures of the global-route estimate, fitted to extraction on
+# run R6 (7_1_groute.odb routes against final.spef, 35,236 signal nets
+# longer than 1 um, scripts/rc_compare.tcl and rc_compare.py). Each layer's
+# platform figure is scaled by the ratio of two least-squares fits on the
+# global-route length per layer, extracted over estimated. The router puts
+# 68% more length on M2 than the detailed route does, so M2 drops most.
+# Nothing is routed on M1, which keeps the platform's figures.
+set_layer_rc -layer M1 -resistance 7.0418e-02 -capacitance 1e-10   ;# kohm/um, fF/um
+set_layer_rc -layer M2 -resistance 3.9713e-02 -capacitance 1.6775e-01
+set_layer_rc -layer M3 -resistance 3.4509e-02 -capacitance 1.5519e-01
+set_layer_rc -layer M4 -resistance 2.0227e-02 -capacitance 2.0421e-01
+set_layer_rc -layer M5 -resistance 1.8837e-02 -capacitance 1.6885e-01
+set_layer_rc -layer M6 -resistance 1.1530e-02 -capacitance 1.8460e-01
+set_layer_rc -layer M7 -resistance 1.2293e-02 -capacitance 1.7879e-01
 
-# M5 carries the clock trunks, at 19 ohm/um against the platform's 51.
-set_wire_rc -clock -layer M5
+# The clock rules keep each layer's width and double its spacing. The
+# estimate divides resistance by the rule's width over the layer's and
+# takes the layer's capacitance as it is, so the trunk, feed and delay nets
+# read 1.6 times their extracted capacitance, and no command sets
+# capacitance by rule. On R6 this leaves the global-route clock late.
+
+# Placement estimates, from the placement estimate of the same routes
+# against the same extraction: the signal figures carry the 9% more
+# capacitance of all signal nets and the 8% more resistance of those over
+# 10 um. Clock leaf nets run on M2 and M3, so the clock figures carry 53%
+# more resistance and 8% less capacitance than M5.
+set_wire_rc -signal -resistance 3.835e-02 -capacitance 2.082e-01
+set_wire_rc -clock -resistance 2.959e-02 -capacitance 1.586e-01
 
 # M1 carries the rails and the cell pins, so signals route from M2 up to
 # M7, and M8 and M9 carry power only. The layers need the floorplan's
