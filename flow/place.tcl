@@ -34,6 +34,7 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_electrical
+source $root/flow/select_branches.tcl
 detailed_placement
 
 # TIMING REPAIR
