@@ -87,10 +87,10 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(call stamp,flow/pdn.tcl
 $(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb $(call stamp,flow/scan.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,scan)
 
-$(FLOW_BUILD)/5_1_gplace.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,flow/place.tcl flow/stitch.tcl) $(FLOW_TCL)
+$(FLOW_BUILD)/5_1_gplace.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,flow/place.tcl flow/stitch.tcl flow/select_branches.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,place,PLACE_STOP=global)
 
-$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,flow/place.tcl flow/stitch.tcl) $(FLOW_TCL)
+$(FLOW_BUILD)/5_place.odb: $(FLOW_BUILD)/4_scan.odb $(call stamp,flow/place.tcl flow/stitch.tcl flow/select_branches.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,place)
 
 $(FLOW_BUILD)/6_cts.odb: $(FLOW_BUILD)/5_place.odb $(call stamp,flow/cts.tcl scripts/clock_report.tcl) $(FLOW_TCL)
