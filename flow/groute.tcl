@@ -38,10 +38,15 @@ estimate_parasitics -global_routing
 # margin in run T1).
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+# The margins are what detailed routing took after this stage on run R6,
+# measured with the estimate figures of load.tcl (scripts/rc_compare.tcl on
+# the worst 1,000 setup endpoints at SS and the worst 200 hold endpoints at
+# FF). Setup lost up to 29 ps at the 90th percentile outside the beat-select
+# detour that placement now buffers, and hold lost at most 10.3 ps.
 repair_electrical
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 10
-repair_shift_hold 10
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 12
+repair_shift_hold 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
