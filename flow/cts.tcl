@@ -194,11 +194,45 @@ lassign [dict get $root_place north] x y
 [dict get $branch_root north] setLocation [expr {round($x)}] [expr {round($y)}]
 
 # MACRO CLOCK BUFFERS
-# Each macro clock pin gets a buffer of the leaf size beside it. It is fed
-# from the net one level above the nearest leaf buffer, because its own
-# wire to the pin stands in for the leaf level, and so the pin arrives
-# with the registers that capture its read data.
+# Each macro clock pin gets a buffer of the leaf size beside it, fed from
+# the net one level above a leaf that clocks the registers launching into
+# or capturing from that pin, the nearest such leaf. The pin then hangs on
+# its own registers' tree, whose delay stages it shares. The registers are
+# traced from the data pins that the pin's own timing arcs reach.
+proc macro_registers {pin} {
+    set data_in {}
+    set data_out {}
+    set arcs [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$arcs has_next]} {
+        set arc [$arcs next]
+        switch -- [$arc role] {
+            setup {
+                lappend data_in [$arc to_pin]
+            }
+            "Reg Clk to Q" {
+                lappend data_out [$arc to_pin]
+            }
+        }
+    }
+    $arcs finish
+    set related {}
+    if {[llength $data_in]} {
+        lappend related {*}[get_fanin -to [lsort -unique $data_in] -startpoints_only -flat]
+    }
+    if {[llength $data_out]} {
+        lappend related {*}[get_fanout -from [lsort -unique $data_out] -endpoints_only -flat]
+    }
+    set names {}
+    foreach other $related {
+        if {[$other instance] ne "NULL"} {
+            dict set names [get_full_name [$other instance]] 1
+        }
+    }
+    return [dict keys $names]
+}
+
 set leaves {}
+set leaf_of [dict create]
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
@@ -208,27 +242,43 @@ foreach inst [$block getInsts] {
     if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK" || [llength [$input_net getBTerms]]} {
         continue
     }
+    set leaf 0
     foreach load [$output_net getITerms] {
-        if {[dict exists $core_sinks [[$load getInst] getName]]} {
-            lappend leaves $inst
-            break
+        set name [[$load getInst] getName]
+        if {[dict exists $core_sinks $name]} {
+            dict set leaf_of $name $inst
+            set leaf 1
         }
+    }
+    if {$leaf} {
+        lappend leaves $inst
     }
 }
 if {![llength $leaves]} {
     error "no leaf buffers found on the clk_core tree"
 }
 
+set macro_buffers {}
 set index 0
 foreach iterm $macro_clock_pins {
     set macro [$iterm getInst]
+    set pin_name "[$macro getName]/[[$iterm getMTerm] getName]"
     set pin_box [$iterm getBBox]
     set pin_x [$pin_box xMin]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
+    set registers [macro_registers [get_pins $pin_name]]
+    set own_leaves [dict create]
+    foreach name $registers {
+        if {[dict exists $leaf_of $name]} {
+            dict incr own_leaves [dict get $leaf_of $name]
+        }
+    }
+    set candidates [expr {[dict size $own_leaves] ? [dict keys $own_leaves] : $leaves}]
+
     set nearest ""
     set best 0
-    foreach leaf $leaves {
+    foreach leaf $candidates {
         lassign [$leaf getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$nearest eq "" || $distance < $best} {
@@ -262,8 +312,10 @@ foreach iterm $macro_clock_pins {
     }
     $buffer setLocation $buffer_x [expr {$pin_y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    puts [format "CTS: %s/%s fed beside the pin from %s, above %s, %.1f um away" \
-        [$macro getName] [[$iterm getMTerm] getName] [$feed getName] [$nearest getName] [expr {$best / 1000.0}]]
+    lappend macro_buffers [list $pin_name $buffer $registers]
+    puts [format "CTS: %s fed beside the pin from %s, above %s, %.1f um away; %d registers, %d on %d leaves" \
+        $pin_name [$feed getName] [$nearest getName] [expr {$best / 1000.0}] [llength $registers] \
+        [tcl::mathop::+ 0 {*}[dict values $own_leaves]] [dict size $own_leaves]]
     incr index
 }
 detailed_placement
@@ -428,6 +480,160 @@ report_branches "on the global route" $means
 balance_branches $means
 detailed_placement
 puts "CTS: delay stages $stage_count"
+
+# MACRO CLOCK DELAY
+# A macro buffer drives one pin, so it arrives well ahead of the leaf it
+# stands in for (about 35 ps at SS in run R6). BUFx4 stages go in ahead of
+# each macro buffer until the pin sits nearest the middle of its own
+# registers' arrivals at both corners. A stage's delay is measured after a
+# first guess, as for the branch stages.
+proc macro_arrivals {} {
+    global macro_buffers
+    set ps 1e12
+    set register_times [dict create]
+    dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+        dict set register_times [get_full_name [$pin instance]] $times
+    }
+    set found [dict create]
+    foreach entry $macro_buffers {
+        lassign $entry pin_name buffer registers
+        set arrival [dict get [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise] clk_core]
+        set row [dict create]
+        foreach corner {ss ff} {
+            set values {}
+            foreach name $registers {
+                if {[dict exists $register_times $name]} {
+                    lappend values [dict get $register_times $name $corner]
+                }
+            }
+            if {![llength $values]} {
+                set values [lmap times [dict values $register_times] {dict get $times $corner}]
+            }
+            dict set row $corner [list [expr {$ps * [dict get $arrival $corner]}] \
+                [expr {$ps * [tcl::mathfunc::min {*}$values]}] [expr {$ps * [tcl::mathfunc::max {*}$values]}]]
+        }
+        dict set found $pin_name $row
+    }
+    return $found
+}
+
+proc macro_stage_count {buffer} {
+    set count 0
+    set net [[$buffer findITerm A] getNet]
+    while {[string match clock_macro_delay_* [$net getName]]} {
+        incr count
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return $count
+}
+
+proc add_macro_stage {buffer} {
+    set entry [$buffer findITerm A]
+    set input_net [$entry getNet]
+    set index [macro_stage_count $buffer]
+    set name [string map {clock_macro_buffer_ clock_macro_delay_} [$buffer getName]]_$index
+    set net [clock_net $name]
+    lassign [$buffer getLocation] x y
+    set stage [place_clock_buffer ${name}_buffer BUFx4_ASAP7_75t_L $x [expr {$y + ($index + 1) * 270}]]
+    $entry disconnect
+    $entry connect $net
+    [$stage findITerm A] connect $input_net
+    [$stage findITerm Y] connect $net
+}
+
+proc remove_macro_stage {buffer} {
+    set entry [$buffer findITerm A]
+    set net [$entry getNet]
+    set stage [[$net getFirstOutput] getInst]
+    set input_net [[$stage findITerm A] getNet]
+    $entry disconnect
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+    $entry connect $input_net
+}
+
+# The count that leaves the larger of the two corners' offsets from the
+# middle smallest, each offset taken over half its register range.
+proc best_macro_stages {row stage_delay} {
+    set best 0
+    set best_score 1e12
+    for {set count 0} {$count <= 6} {incr count} {
+        set score 0
+        foreach corner {ss ff} {
+            lassign [dict get $row $corner] arrival low high
+            set middle [expr {($low + $high) / 2}]
+            set half [expr {max(1.0, ($high - $low) / 2)}]
+            set offset [expr {abs($arrival + $count * [dict get $stage_delay $corner] - $middle) / $half}]
+            set score [expr {max($score, $offset)}]
+        }
+        if {$score < $best_score - 1e-6} {
+            set best $count
+            set best_score $score
+        }
+    }
+    return $best
+}
+
+proc report_macro_arrivals {label rows} {
+    global macro_buffers
+    foreach entry $macro_buffers {
+        lassign $entry pin_name buffer
+        set line [format "CTS: macro pin %s, %d stages" $label [macro_stage_count $buffer]]
+        foreach corner {ss ff} {
+            lassign [dict get $rows $pin_name $corner] arrival low high
+            append line [format ", %s %.1f ps in %.1f to %.1f (%+.1f from middle)" $corner $arrival $low $high \
+                [expr {$arrival - ($low + $high) / 2}]]
+        }
+        puts "$line, $pin_name"
+    }
+}
+
+estimate_parasitics -placement
+set macro_rows [macro_arrivals]
+report_macro_arrivals "before delay" $macro_rows
+set bare_rows $macro_rows
+set macro_stage_delay [dict create ss 20.0 ff 12.0]
+for {set round 0} {$round < 2} {incr round} {
+    set changed 0
+    foreach entry $macro_buffers {
+        lassign $entry pin_name buffer
+        set bare [dict get $bare_rows $pin_name]
+        set want [best_macro_stages $bare $macro_stage_delay]
+        while {[macro_stage_count $buffer] < $want} {
+            add_macro_stage $buffer
+            set changed 1
+        }
+        while {[macro_stage_count $buffer] > $want} {
+            remove_macro_stage $buffer
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set macro_rows [macro_arrivals]
+    foreach corner {ss ff} {
+        set added 0.0
+        set stages 0
+        foreach entry $macro_buffers {
+            lassign $entry pin_name buffer
+            set count [macro_stage_count $buffer]
+            if {$count} {
+                set added [expr {$added + [lindex [dict get $macro_rows $pin_name $corner] 0] \
+                    - [lindex [dict get $bare_rows $pin_name $corner] 0]}]
+                incr stages $count
+            }
+        }
+        if {$stages} {
+            dict set macro_stage_delay $corner [expr {max(3.0, $added / $stages)}]
+        }
+    }
+    puts [format "CTS: macro delay round %d, stage of %.1f ps at SS and %.1f ps at FF" $round \
+        [dict get $macro_stage_delay ss] [dict get $macro_stage_delay ff]]
+}
+report_macro_arrivals "after delay" $macro_rows
 
 # CLOCK NETS KEPT
 # From here on no repair buffers, sizes or reroutes a clock net, and the
