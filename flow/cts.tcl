@@ -224,8 +224,8 @@ proc macro_registers {pin} {
     }
     set names {}
     foreach other $related {
-        if {[$other instance] ne "NULL"} {
-            dict set names [get_full_name [$other instance]] 1
+        if {[$other instance] ne "NULL" && ![$other is_top_level_port]} {
+            dict set names [[sta::sta_to_db_inst [$other instance]] getName] 1
         }
     }
     return [dict keys $names]
@@ -492,7 +492,7 @@ proc macro_arrivals {} {
     set ps 1e12
     set register_times [dict create]
     dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-        dict set register_times [get_full_name [$pin instance]] $times
+        dict set register_times [[sta::sta_to_db_inst [$pin instance]] getName] $times
     }
     set found [dict create]
     foreach entry $macro_buffers {
@@ -592,7 +592,7 @@ estimate_parasitics -placement
 set macro_rows [macro_arrivals]
 report_macro_arrivals "before delay" $macro_rows
 set bare_rows $macro_rows
-set macro_stage_delay [dict create ss 20.0 ff 12.0]
+set macro_stage_delay [dict create ss 24.0 ff 14.0]
 for {set round 0} {$round < 2} {incr round} {
     set changed 0
     foreach entry $macro_buffers {
