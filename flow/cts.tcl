@@ -335,17 +335,19 @@ if {[llength $ctrl_loads] != 1} {
 set branch_entry [dict create ctrl [lindex $ctrl_loads 0]]
 set stage_count [dict create ctrl 0]
 set stage_delay [dict create ctrl 20.0]
+set stage_delay_ff [dict create ctrl 12.0]
 foreach branch $branches {
     dict set branch_entry $branch [[dict get $branch_root $branch] findITerm A]
     dict set stage_count $branch 0
     dict set stage_delay $branch 20.0
+    dict set stage_delay_ff $branch 12.0
 }
 
 proc branch_latencies {} {
-    global branches branch_of
-    set sums [dict create ctrl {0 0}]
+    global branches branch_of means_ff
+    set sums [dict create ctrl {0 0 0}]
     foreach branch $branches {
-        dict set sums $branch {0 0}
+        dict set sums $branch {0 0 0}
     }
     foreach clock {clk_core clk_ctrl} {
         lassign [::clock_arrival::measure $clock] name pins means
@@ -355,17 +357,20 @@ proc branch_latencies {} {
             } else {
                 set branch [dict get $branch_of [[sta::sta_to_db_inst [$pin instance]] getName]]
             }
-            lassign [dict get $sums $branch] total count
-            dict set sums $branch [list [expr {$total + [dict get $corners ss]}] [expr {$count + 1}]]
+            lassign [dict get $sums $branch] total total_ff count
+            dict set sums $branch [list [expr {$total + [dict get $corners ss]}] \
+                [expr {$total_ff + [dict get $corners ff]}] [expr {$count + 1}]]
         }
     }
     set means [dict create]
+    set means_ff [dict create]
     dict for {branch sum} $sums {
-        lassign $sum total count
+        lassign $sum total total_ff count
         if {!$count} {
             error "no registers on the $branch clock branch"
         }
         dict set means $branch [sta::time_sta_ui [expr {$total / $count}]]
+        dict set means_ff $branch [sta::time_sta_ui [expr {$total_ff / $count}]]
     }
     return $means
 }
@@ -408,18 +413,36 @@ proc remove_stage {branch} {
     dict incr stage_count $branch -1
 }
 
-# Each branch's delay without stages is estimated from its present mean,
-# and every branch takes the stages that bring it to the latest.
+# Each branch's delay without stages is estimated from its present means,
+# and the latest branch at SS is the target. A stage is a cell, so it
+# shrinks more than wire from SS to FF, and a staged branch reaches the
+# target at SS and arrives early at FF (review row C3). Each branch
+# therefore takes the stage count that brings the larger of its two
+# offsets from the target lowest.
 proc balance_branches {means} {
-    global stage_count stage_delay
+    global stage_count stage_delay stage_delay_ff means_ff
     set bare [dict create]
+    set bare_ff [dict create]
     dict for {branch mean} $means {
-        dict set bare $branch [expr {$mean - [dict get $stage_count $branch] * [dict get $stage_delay $branch]}]
+        set count [dict get $stage_count $branch]
+        dict set bare $branch [expr {$mean - $count * [dict get $stage_delay $branch]}]
+        dict set bare_ff $branch [expr {[dict get $means_ff $branch] - $count * [dict get $stage_delay_ff $branch]}]
     }
     set target [tcl::mathfunc::max {*}[dict values $bare]]
+    set target_ff [dict get $bare_ff [lindex [lsort -stride 2 -index 1 -real -decreasing $bare] 0]]
     set changed 0
     dict for {branch delay} $bare {
-        set want [expr {max(0, round(($target - $delay) / [dict get $stage_delay $branch]))}]
+        set delay_ff [dict get $bare_ff $branch]
+        set want 0
+        set best 1e9
+        for {set count 0} {$count <= 20} {incr count} {
+            set offset [expr {max(abs($delay + $count * [dict get $stage_delay $branch] - $target),
+                abs($delay_ff + $count * [dict get $stage_delay_ff $branch] - $target_ff))}]
+            if {$offset < $best} {
+                set best $offset
+                set want $count
+            }
+        }
         while {[dict get $stage_count $branch] < $want} {
             add_stage $branch
             set changed 1
@@ -436,14 +459,15 @@ proc balance_branches {means} {
 # comes before its tree and what the tree adds.
 proc report_branches {label means} {
     global stage_count stage_delay branch_entry
-    set line "CTS: $label, mean latency at SS"
+    set line "CTS: $label, mean latency at SS (FF)"
     dict for {branch mean} $means {
         set entry [dict get $branch_entry $branch]
         set pin [get_pins [[$entry getInst] getName]/[[$entry getMTerm] getName]]
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
         set root_arrival [sta::time_sta_ui [dict get [lindex [dict values $arrivals] 0] ss]]
-        append line [format ", %s %.1f ps (root input %.1f ps, %d stages of %.1f ps)" $branch $mean \
-            $root_arrival [dict get $stage_count $branch] [dict get $stage_delay $branch]]
+        append line [format ", %s %.1f (%.1f) ps (root input %.1f ps, %d stages of %.1f (%.1f) ps)" $branch $mean \
+            [dict get $::means_ff $branch] $root_arrival [dict get $stage_count $branch] \
+            [dict get $stage_delay $branch] [dict get $::stage_delay_ff $branch]]
     }
     puts $line
 }
@@ -452,6 +476,7 @@ proc report_branches {label means} {
 # is only known from the mean over several, measured from a 20 ps guess.
 set means [branch_latencies]
 set start_means $means
+set start_means_ff $means_ff
 report_branches "before balance" $means
 for {set round 0} {$round < 6} {incr round} {
     if {![balance_branches $means]} {
@@ -464,6 +489,8 @@ for {set round 0} {$round < 6} {incr round} {
         if {$count > 0} {
             set delay [expr {([dict get $means $branch] - [dict get $start_means $branch]) / $count}]
             dict set stage_delay $branch [expr {max(5.0, $delay)}]
+            set delay [expr {([dict get $means_ff $branch] - [dict get $start_means_ff $branch]) / $count}]
+            dict set stage_delay_ff $branch [expr {max(3.0, $delay)}]
         }
     }
     report_branches "round $round" $means
