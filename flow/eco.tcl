@@ -56,13 +56,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # REPAIR
-# Buffer removal and gate cloning under incremental routing can drive an
-# edge usage below zero (GRT-0229), as at global route.
-global_route -start_incremental
-repair_electrical
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 5
-repair_shift_hold 5
+# Buffer removal and gate cloning drove an edge usage below zero
+# (GRT-0229) at global route, and are left out here as well.
+# The collar and select nets that every earlier stage left over the slew
+# limit carry up to 2.5 times their placement estimate (run S1), and on
+# R6's extraction a 20% slew margin left 1 of 95 pins, against 5 without.
+# scan_en is freed for the repair as in repair_electrical.
+# New nets are timed without wires, and on run E1 the reroute took 29 ps of
+# setup and 2.5 ps of hold from what the repair had reached, so the repair
+# keeps those margins with some room.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 8
+repair_shift_hold 8
 report_eco_timing $build/reports/eco_repair.rpt
 
 # LEGALIZATION
@@ -140,16 +148,26 @@ dict for {name inst} $changed {
         }
     }
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [dict size $changed] cells changed ($added new), [dict size $touched] nets to route again"
+puts "ECO: [dict size $changed] cells changed ($added new), [dict size $touched] nets changed"
 set channel [open $build/reports/eco_nets.rpt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
 close $channel
-global_route -end_incremental -verbose -congestion_report_file $build/reports/eco_congestion.rpt
+
+# An incremental route keeps the other nets' wires. Run E1 (R4's route)
+# stopped at 36 violations and a trial on R6's route at 232, between new
+# wires and kept ones that search and repair could not clear, and an
+# incremental global route does not take the layer reserve. So every net
+# is routed again from a new global route, as in the route stages.
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr routed
+    }
+}
+puts "ECO: wires of $routed nets taken up"
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/eco_congestion.rpt -verbose
 
 # DETAILED ROUTING
 # A routed block can stop with DRT-1231 on a pin next to a new cell whose

@@ -110,10 +110,9 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/7_route.odb $(call stamp,flow/extract.
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef $(call stamp,flow/eco.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
 
-# The ECO stage's detailed route of run R4's database left 36 violations
-# on the nets that it routed again (run E1), so the final stage takes the
-# detailed route unless ECO=1.
-ECO ?= 0
+# The final stage takes the ECO stage's database. ECO=0 takes the detailed
+# route as it is.
+ECO ?= 1
 FINISH_INPUT = $(if $(filter 1,$(ECO)),7_eco.odb,7_route.odb)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINISH_INPUT) $(call stamp,flow/finish.tcl scripts/clock_report.tcl) $(FLOW_TCL)
