@@ -536,20 +536,20 @@ The context pair stands a quarter of the core width in from the west edge and co
 * A ``BUFx16f`` beside the ``clk_core`` pin drives the trunk east through that band to a ``BUFx16f`` repeater 6 um past the pair's east side. The repeater feeds the root of the east tree, a ``BUFx16f`` at the mean position of the registers east of the pair (moved out of any macro or pin channel and a 3 um margin).
 * The trunk also feeds three small trees that keep clear of the pair: the registers west of it, those in the band under it, and those in the band over it. Each root is a ``BUFx16f`` at the mean position of its registers, except the root over the pair, which stands 4 um west of the pair's west side so that its feed runs up the west side and not across the pair. In run C1's placement the four trees take 1,872, 240, 144 and 8,314 registers.
 * The tree builder makes the four ``clk_core`` trees under these roots and the ``clk_ctrl`` tree under its pin, in ``BUFx12`` with a ``BUFx16f`` root, with leaf clusters of at most 20 registers within 40 um.
-* The 24 macro clock pins leave the net while the trees are built. Each then gets a ``BUFx12`` beside the pin, fed from the net one level above the nearest leaf buffer, so that it arrives with the registers that capture its read data.
-* The five trees (four of ``clk_core`` and one of ``clk_ctrl``) are balanced on their mean register arrival at SS by chains of ``BUFx4`` stages just ahead of the early roots, first on placement estimates and then once more on a global route of the whole block inside the tree stage. The stages are cells and the east tree has more wire, so at FF the delayed trees arrive somewhat before the east tree. Hold repair covers that offset, and the clock report gives it.
+* The 24 macro clock pins leave the net while the trees are built. Each then gets a ``BUFx12`` beside the pin, fed from the net one level above the nearest leaf buffer that clocks one of the pin's own registers (those its data pins reach). ``BUFx4`` stages ahead of that buffer bring the pin to the middle of its registers' arrivals at SS and FF.
+* The five trees (four of ``clk_core`` and one of ``clk_ctrl``) are balanced on their mean register arrival by chains of ``BUFx4`` stages just ahead of the early roots, first on placement estimates and then once more on a global route of the whole block inside the tree stage. The stages are cells and the east tree has more wire, so a staged tree that matches the east tree at SS arrives before it at FF. Each tree therefore takes the stage count that brings the larger of its two offsets lowest, hold repair covers what is left, and the clock report gives it.
 * From then on every clock net is marked do-not-touch and every clock buffer is fixed in place, so no repair buffers or resizes a clock net. The trunk, the east feed, the delay stages and the builder's root nets keep a double-spacing non-default rule through routing. Leaf nets are routed again where repair moves a register.
 
 The project's clock report gives insertion delay and spread over all registers, over the port registers and over the macro clock pins, for both clocks and both corners, at the tree stage, at global route and on the extracted route.
 
 The constraints are read again after the tree, so that the port budgets count from the tree's mean arrival.
 
-The layout stages time the functional mode, with ``scan_en`` held at 0. Electrical repair lifts that case analysis while it runs, so that ``scan_en`` gets its buffer tree, and shift-mode hold is repaired in a pass of its own with the shift constraints loaded before the functional ones are read back. The signal wire estimate at placement is raised by 10%, the excess of extracted over estimated capacitance on nets of 1 to 30 fF in run R1.
+The layout stages time the functional mode, with ``scan_en`` held at 0. Electrical repair lifts that case analysis while it runs, so that ``scan_en`` gets its buffer tree, and shift-mode hold is repaired in a pass of its own with the shift constraints loaded before the functional ones are read back. The wire estimates are fitted to the extraction of run R6 (run A1): per-layer R and C for the global-route estimate, and signal and clock figures for the placement estimate. The global-route estimate still reads the clock rule nets' capacitance at the layer's figure, about 1.6 times the extracted one.
 
 Routing
 ~~~~~~~
 
-Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, with every unchanged cell locked, puts the decaps and fillers back into the gaps and routes the touched nets again. It extracts the routed design in a session of its own and reads that SPEF into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
+Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, with every unchanged cell locked, puts the decaps and fillers back into the gaps and routes every net again from a new global route, since an incremental detailed route left violations that it could not clear (run E1 and a trial on R6). It extracts the routed design in a session of its own and reads that SPEF into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
