@@ -64,11 +64,13 @@ remove_fillers
 # scan_en is freed for the repair as in repair_electrical.
 # New nets are timed without wires, and on run E1 the reroute took 29 ps of
 # setup and 2.5 ps of hold from what the repair had reached, so the repair
-# keeps those margins with some room.
+# keeps those margins with some room. A trial on R6's route swapped the
+# pins of the worst path's gate for +60 ps on its own estimate of the
+# changed nets and lost 6 ps once routed, so pins are not swapped.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 repair_timing -hold -hold_margin 8
 repair_shift_hold 8
 report_eco_timing $build/reports/eco_repair.rpt
