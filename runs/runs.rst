@@ -226,5 +226,45 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 36 router violations
      - not measured
      - `E1: the ECO stage on run R4's detailed route <e1_eco_stage.rst>`_
+   * - A1
+     - R6's global route timed again with fitted estimates (no new route)
+     - -9.1 (extracted -59.0)
+     - -32.7
+     - +8.4 (extracted -1.9)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `A1: the flow's estimates against R6's extraction <a1_estimates.rst>`_
+   * - S1
+     - placement, tree and global route with branch buffers on the beat select
+     - +54.5 on the beat path (R6 +2.9)
+     - not recorded
+     - not recorded
+     - not counted
+     - not recorded
+     - not routed
+     - not measured
+     - `S1: the beat-select path and the collar slew <s1_beat_select.rst>`_
+   * - K1
+     - tree stage on R6's placement with the new macro clock feed
+     - +41.1
+     - 0
+     - +12.8 (estimate)
+     - 3,781 in the functional pass
+     - n/a
+     - not routed
+     - not measured
+     - `K1: macro clock pins and where the hold buffers sit <k1_macro_clock_pins.rst>`_
+   * - E2
+     - ECO trial on R6's detailed route, two sessions (flow's own extraction)
+     - -65.3
+     - -3,598.9
+     - +2.9
+     - 4 added by the ECO
+     - 0
+     - 0 after the second route (232 after the first)
+     - not measured
+     - `E2: why the ECO stage's route left violations, and a full reroute <e2_eco_reroute.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
