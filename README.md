@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command (the sign-off of this project:
 | `make check-lef`, `check-pin-order` | The abstract against the final DEF, and the south pins against the hub's order |
 | `make clock-report` | Insertion delay and spread of both clocks at SS and FF on the extracted route, over all registers, the port registers and the macro clock pins, in build/flow/reports/clock_report.txt |
 | `make integration-figures RUN=...` | The outline, pin, supply and port budget tables of the integration notes (doc/layout_figures.inc, doc/port_budgets.inc), from a build's final database and timing views; `port-budget-table` and `layout-figures` write one each |
-| `make signoff` | Every stage to GDS, then the whole sign-off run and the project's own checks; the final stage takes the detailed route unless `ECO=1` |
+| `make signoff` | Every stage to GDS, the ECO stage included, then the whole sign-off run and the project's own checks; `ECO=0` takes the detailed route as it is |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, BIST run, collar-path check and targets report on the final netlist and database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and layers, macro orientation, routing layers and chains of the placed design |
 | `make model` | The two Murphi models of the walk protocol (outside CI) |
@@ -88,7 +88,7 @@ The build folder is `build/`. A later stage is rebuilt only when its inputs chan
 | model/murphi/ | Protocol models |
 | flow/ | Synthesis settings, constraints by mode, and the Tcl stages |
 | signoff/ | Sign-off configuration, the locked limits and the pending list |
-| scripts/ | CI steps, the floorplan check and the project's own checks |
+| scripts/ | CI steps, the floorplan check, the project's own checks, the clock report and the comparison of the flow's parasitic estimates with extraction (`rc_compare.tcl`, `rc_lengths.tcl`, `rc_compare.py`) |
 | tests/cases/ | Bad inputs that each own check must reject |
 | doc/ | Interface specification, implementation plan, integration notes, design review, protocol model findings |
 | runs/ | Table of runs, run records and the layout pictures |
