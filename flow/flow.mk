@@ -110,9 +110,10 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/7_route.odb $(call stamp,flow/extract.
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef $(call stamp,flow/eco.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
 
-# The final stage takes the ECO stage's database. ECO=0 takes the detailed
-# route as it is.
-ECO ?= 1
+# The ECO stage's full reroute of run R7 lost 75 ps of setup that its
+# repair had gained (+16.9 ps before, -58.6 ps after), so the final stage
+# takes the detailed route unless ECO=1.
+ECO ?= 0
 FINISH_INPUT = $(if $(filter 1,$(ECO)),7_eco.odb,7_route.odb)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINISH_INPUT) $(call stamp,flow/finish.tcl scripts/clock_report.tcl) $(FLOW_TCL)
