@@ -549,7 +549,7 @@ The layout stages time the functional mode, with ``scan_en`` held at 0. Electric
 Routing
 ~~~~~~~
 
-Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, with every unchanged cell locked, puts the decaps and fillers back into the gaps and routes every net again from a new global route, since an incremental detailed route left violations that it could not clear (run E1 and a trial on R6). It extracts the routed design in a session of its own and reads that SPEF into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
+Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, with every unchanged cell locked, puts the decaps and fillers back into the gaps and routes every net again from a new global route, since an incremental detailed route left violations that it could not clear (run E1 and a trial on R6). In run R7 that reroute lost 75 ps of setup, so the final stage takes the detailed route unless ``ECO=1`` is set. It extracts the routed design in a session of its own and reads that SPEF into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -62,4 +62,4 @@ The repair's changes were 38 buffers in 36 nets, 5 resized cells, 2 pin swaps an
 The change
 ----------
 
-The router moves wires that the ECO did not touch, clock nets with a rule among them, and each detailed route here reads every guide and runs a full first iteration anyway (36 to 42 minutes). So the stage now takes up the wires of every net after the repair, routes them globally with the route stage's 25% reserve, and runs one full detailed route, as the route stage does on a clean database. The repair also no longer swaps pins, repairs slew with a 20% margin on the extracted parasitics (run S1), and keeps setup and hold margins of 30 and 8 ps for what the reroute takes. The two-session trial above is kept only as this record. ``make signoff`` now runs the stage (``ECO ?= 1``). Run R7 is the first to run the new stage.
+The router moves wires that the ECO did not touch, clock nets with a rule among them, and each detailed route here reads every guide and runs a full first iteration anyway (36 to 42 minutes). So the stage now takes up the wires of every net after the repair, routes them globally with the route stage's 25% reserve, and runs one full detailed route, as the route stage does on a clean database. The repair also no longer swaps pins, repairs slew with a 20% margin on the extracted parasitics (run S1), and keeps setup and hold margins of 30 and 8 ps for what the reroute takes. The two-session trial above is kept only as this record. Run R7 is the first to run the new stage: its route ends with no violation, but setup at SS fell from +16.9 to -58.6 ps, so the final stage still takes the detailed route (``ECO ?= 0``).

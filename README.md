@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command (the sign-off of this project:
 | `make check-lef`, `check-pin-order` | The abstract against the final DEF, and the south pins against the hub's order |
 | `make clock-report` | Insertion delay and spread of both clocks at SS and FF on the extracted route, over all registers, the port registers and the macro clock pins, in build/flow/reports/clock_report.txt |
 | `make integration-figures RUN=...` | The outline, pin, supply and port budget tables of the integration notes (doc/layout_figures.inc, doc/port_budgets.inc), from a build's final database and timing views; `port-budget-table` and `layout-figures` write one each |
-| `make signoff` | Every stage to GDS, the ECO stage included, then the whole sign-off run and the project's own checks; `ECO=0` takes the detailed route as it is |
+| `make signoff` | Every stage to GDS, then the whole sign-off run and the project's own checks; the final stage takes the detailed route unless `ECO=1` |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, BIST run, collar-path check and targets report on the final netlist and database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and layers, macro orientation, routing layers and chains of the placed design |
 | `make model` | The two Murphi models of the walk protocol (outside CI) |
