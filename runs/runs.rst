@@ -267,4 +267,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not measured
      - `E2: why the ECO stage's route left violations, and a full reroute <e2_eco_reroute.rst>`_
 
+   * - R7
+     - sign-off (SIGNOFF OPEN); release 1.1
+     - +16.9
+     - 0
+     - -18.2 at SS, -7.3 at FF
+     - 4,985 (761 placement, 4,000 tree, 224 global route)
+     - none
+     - 0
+     - 9,300 cells (sign-off) plus macros
+     - `R7: fitted estimates, repair margins, branch buffers and the ECO reroute <r7_estimates_eco.rst>`_
+
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
