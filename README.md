@@ -2,49 +2,49 @@
 
 Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It takes the translation misses of the NIC's translation hub, looks each one up in a 512-region context cache and in an upper (1 GB span) and a lower (2 MB span) walk-cache level, reads the missing levels of the NIC's four-level region tables from host memory over an AXI4 read port, and returns the physical address, page size, rights and fault code with the miss's own tag. Up to 64 walks run at once, and misses to a span that a live walk is reading join that walk. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V, 100 C) with about 56,000 cells, 22 SRAM macros behind BIST collars, 16 scan chains, and an AXI4-Lite register port on a 500 MHz control clock.
 
-![Routed layout of run R6](runs/ptw_r6.png)
+![Routed layout of run R7, release 1.1](runs/ptw_r7.png)
 
-The picture shows the routed layout of run R6, fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_routed.png has it at full size, and runs/ptw_release.png shows release 1.0 (run R4).
+The picture shows the routed layout of run R7 (release 1.1), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r6.png and runs/ptw_routed.png show run R6, and runs/ptw_release.png shows release 1.0 (run R4).
 
-**Not signed off; release 1.1 not cut.** The latest full run is R6, built from a clean build folder at commit 41e504e (stages up to placement at a57dbed, with the same stage scripts) through GDS, hand-off views for each mode and corner, a full sign-off run with `--record` and the project's own checks. Compared with release 1.0 (commit 45aa553, run R4) it has the clock structure of run C1, the power grid of run I1 and the corrected resets run of run B6. Sign-off passes 24 checks, among them clocks (port registers within 28.9 ps of the mean arrival), ir (1.87%), gatesim, bench, coverage, mutants, equivalence, LVS, DRC, routing, power, SDC and goals. It printed SIGNOFF FAIL only for three pending rows (ir, clocks, record) that no longer apply. With them removed, a second sign-off run on the same build, with this commit's pending list and runs/signoff.csv, prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults`. Still open: setup at SS (-59.0 ps, 113 endpoints), hold at FF (-1.9 ps, 2 endpoints), slew on 95 pins (worst 381 ps), the macro clock pins in `make check-targets`, and an ECO stage whose detailed route leaves violations (run E1). Release 1.1 waits for SIGNOFF PASS. Release 1.0 (tag `v1.0`) stays as it was: `signoff run signoff/ptw.toml --release` on R4's build gave SIGNOFF FAIL. signoff/pending lists each open item with its figure and cause, and runs/r6_clock_structure.rst has the run's record.
+**Release 1.1 is cut and is not signed off.** It is run R7, built from a clean build folder through every stage, GDS, hand-off views for each mode and corner, a full sign-off run with `--record` and the project's own checks. Its final stages ran at commit 156122b, and the earlier stages at commits whose stage scripts are the same (runs/r7_estimates_eco.rst). Compared with run R6 it has the wire estimates fitted to R6's extraction, repair margins measured from what routing took (run A1), branch buffers on the read-back beat select (run S1), the macro clock feed from each macro's own registers (run K1) and a tree balance that reads both corners. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup now passes at every corner (+16.9 ps at SS). Still open: hold on three scan hops into the read-ID skid registers (-18.2 ps at SS, -7.3 ps at FF) and slew on 66 collar input pins at SS (worst 434 ps). The project's own checks all pass, the macro clock pins among them. The ECO stage now routes with no violation, but on R7 its repair timed new nets without wires and its reroute moved the clock nets, so it lost setup and stays off (`ECO ?= 0`). Because the release has open items, `signoff run --release` was not run on it. Release 1.0 (tag `v1.0`, commit 45aa553, run R4) stays as it was. signoff/pending lists each open item with its figure and cause.
 
 ## Targets and measured results
 
-Every figure below is from run R6 (commit 41e504e) unless the row names another run.
+Every figure below is from run R7 (release 1.1, final stages at commit 156122b) unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 41e504e, R6 |
-| Double-hit leaf AR latency | at most 7 cycles | 5 | R6 |
-| BIST run from idle | at most 20,000 cycles | 5,389 (5,383 in BIST_CYCLES on the final netlist) | R6, `make check-bist` |
-| Bench runs on the RTL | all pass | 12 of 12 | R6 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R6 |
-| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R6, `make check-reset-x` |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R6 |
-| Line and branch coverage | 90% | passes (3 of 3 items) | R6 |
-| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | -59.0 ps (113 of 23,450 endpoints, 2.64 ns in all) | R6 |
-| Hold WNS at FF | not negative | -1.9 ps (2 endpoints); +13.3 ps at SS | R6 |
-| Shift mode setup and hold | not negative | +4.73 ns setup at SS, -1.9 ps hold at FF (the same two endpoints) | R6 |
-| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | 28.9 ps | R6 |
-| Clock pin slew | 60 ps at TT | 30.3 ps | R6 |
-| Slew and capacitance | Liberty limits | 95 pins over 320 ps at SS (worst 381 ps), none over capacitance | R6 |
-| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R6 |
-| Power on the workload | none set | 138.5 mW (macros 110.0 mW, estimated) | R6 |
-| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R6 |
-| Cells | about 50,000 planned | 55,637 synthesized, 62,294 placed in the final database | R6 |
-| South pins in the middle half, M5 and M7 | as stated | 555 pins in the hub's order, x 72.77 to 218.29 um | R6, `make check-pin-order`, `make check-targets` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 702,713 um | R6 |
-| Scan chains | 16, lengths within 3% | 16 chains; the shift simulation passes (11,744 bits) | R6, `make check-scan-shift` |
-| DRC, LVS, routing | clean | pass, no router violation | R6 |
-| LEF abstract against the final DEF | agree | pass | R6, `make check-lef` |
-| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles | R6, `make check-bist` |
-| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R6, `make check-collar` |
-| Macro clock pins within their registers' arrivals | as planned | fails: 7 faults, the walk-table and waiter-list pins up to 11 ps early at SS | R6, `make check-targets` |
-| clk_ctrl mean within clk_core's registers | both corners | +17.1 ps at SS, -13.7 ps at FF, inside | R6, `make check-targets` |
-| SLVT share | at most 28% | 0.81% (504 of 62,294 cells) | R6, `make check-targets` |
-| Hold buffers | none set | 4,640 (R4: 7,383) | R6 |
+| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 156122b, R7 |
+| Double-hit leaf AR latency | at most 7 cycles | 5 | R7 |
+| BIST run from idle | at most 20,000 cycles | 5,389 (5,383 in BIST_CYCLES on the final netlist) | R7, `make check-bist` |
+| Bench on the RTL | all pass | 16 of 16 items | R7 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R7 |
+| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R7, `make check-reset-x` |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R7 |
+| Line and branch coverage | 90% | 100% and 99.8% | R7 |
+| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | +16.9 ps | R7 |
+| Hold WNS, every mode | not negative | -18.2 ps at SS (3 endpoints), -10.9 ps at TT, -7.3 ps at FF (2 endpoints), all scan hops into the read-ID skid registers | R7 |
+| Shift mode setup | not negative | +4.70 ns at SS | R7 |
+| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | 46.3 ps | R7 |
+| Clock pin slew | 60 ps at TT | 35.1 ps | R7 |
+| Slew and capacitance | Liberty limits | 66 pins over 320 ps at SS (worst 434 ps), none at TT or FF, none over capacitance | R7 |
+| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R7 |
+| Power on the workload | none set | 138.6 mW (macros estimated) | R7 |
+| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R7 |
+| Cells | about 50,000 planned | 55,637 synthesized, 63,041 in the final database | R7 |
+| South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R7, `make check-targets` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 700,324 um | R7 |
+| Scan chains | 16, lengths within 3% | 16 chains; the shift simulation passes (11,744 bits) | R7, `make check-scan-shift` |
+| DRC, LVS, routing | clean | pass, no router violation | R7 |
+| LEF abstract and pin order against the final DEF | agree | see the hand-off line below | R7, `make handoff` |
+| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles | R7, `make check-bist` |
+| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R7, `make check-collar` |
+| Macro clock pins within their registers' arrivals | as planned | pass at SS and FF (R6: 7 faults) | R7, `make check-targets` |
+| clk_ctrl mean within clk_core's registers | both corners | +40.6 ps at SS, -1.9 ps at FF, inside | R7, `make check-targets` |
+| SLVT share | at most 28% | 0.80% (507 of 63,041 cells) | R7, `make check-targets` |
+| Hold buffers | none set | 4,985 (R6: 4,640) | R7 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. The flow stages up to placement ran at commit a57dbed, whose stage scripts for those stages equal those of 41e504e; the later stages, hand-off, sign-off and own checks ran at 41e504e.
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. Synthesis to placement ran at commit a11b57c, the tree and global route at 9badfc2, the detailed route at 7e43660 and the final stage, sign-off and own checks at 156122b; each later commit leaves the earlier stages' scripts as they were.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
