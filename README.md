@@ -36,7 +36,7 @@ Every figure below is from run R7 (release 1.1, final stages at commit 156122b) 
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 700,324 um | R7 |
 | Scan chains | 16, lengths within 3% | 16 chains; the shift simulation passes (11,744 bits) | R7, `make check-scan-shift` |
 | DRC, LVS, routing | clean | pass, no router violation | R7 |
-| LEF abstract and pin order against the final DEF | agree | see the hand-off line below | R7, `make handoff` |
+| LEF abstract and pin order against the final DEF | agree | pass (16 and 10 items) | R7, `make handoff`, `make check-lef`, `make check-pin-order` |
 | BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles | R7, `make check-bist` |
 | Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R7, `make check-collar` |
 | Macro clock pins within their registers' arrivals | as planned | pass at SS and FF (R6: 7 faults) | R7, `make check-targets` |
