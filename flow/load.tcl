@@ -123,22 +123,150 @@ proc extract_parasitics {args} {
 # scan_en is a constant under the functional constraints, and repair_design
 # leaves constant nets alone, so its case analysis is lifted while the
 # repair runs: it drives every scan flop.
-proc repair_electrical {} {
+proc repair_electrical {{collar_margin 0}} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design
+    if {$collar_margin > 0} {
+        set held [hold_nets_but [collar_input_nets]]
+        repair_design -slew_margin $collar_margin
+        foreach net $held {
+            $net setDoNotTouch 0
+        }
+    }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+}
+
+# COLLAR INPUT NETS
+# The nets into the collar gates run along the macros' pin edges, and on
+# run R7 their extraction read up to 1.26 times the global-route estimate
+# of their slew (test_active of u_ctx_ram_0: 265 ps estimated, 335 ps
+# extracted), against the 320 ps limit. These nets, and the nets into the
+# buffers that feed them, are repaired once more with a margin while every
+# other net is held.
+proc collar_input_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match {*.u_select.g_bit*.u_select} [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+            dict set nets [[$input getNet] getName] [$input getNet]
+        }
+    }
+    return [dict values $nets]
+}
+
+# Holds every signal net outside the list and returns the nets it held.
+proc hold_nets_but {nets} {
+    set keep [dict create]
+    foreach net $nets {
+        dict set keep $net 1
+    }
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![dict exists $keep $net] && ![$net isDoNotTouch] && ![$net isSpecial]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
 }
 
 # SHIFT-MODE HOLD
 # The scan paths are timed only with scan_en held at 1, so their hold is
 # repaired with the shift constraints loaded, and the functional ones are
 # read back for the rest of the stage.
-proc repair_shift_hold {margin} {
+proc repair_shift_hold {margin {hop_margin 0}} {
     read_sdc $::root/flow/sdc/ptw_shift.sdc
     set_propagated_clock [all_clocks]
+    set hop_clocks {}
+    if {$hop_margin > $margin} {
+        set hop_clocks [branch_hop_clock_pins]
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $hop_margin - $margin}] $hop_clocks
+        puts "PTW: hold margin $hop_margin ps on [llength $hop_clocks] scan hops between clock branches or from a port"
+    }
     repair_timing -hold -hold_margin $margin
+    if {[llength $hop_clocks]} {
+        unset_clock_uncertainty -hold $hop_clocks
+    }
     read_sdc $::root/flow/sdc/ptw_func.sdc
     set_propagated_clock [all_clocks]
+}
+
+# SCAN HOPS BETWEEN CLOCK BRANCHES
+# On run R7 the global-route estimate read the east branch's clock about
+# 23 ps later, against the south branch, than extraction did: its trunk and
+# feed nets carry the clock rule, whose capacitance the estimate overstates.
+# Scan hops inside one branch lost at most 12.1 ps of hold from global
+# route to extraction, hops from east to south or north up to 32.4 ps, and
+# hops from a scan_in port up to 28.6 ps. The stitcher orders chains by
+# location, so the crossings are few (47 hops and 16 chain heads on R7).
+# Their capture clock pins are returned here, to take a larger margin.
+set hold_uncertainty 8   ;# ptw.sdc, every clock
+
+proc clock_branch {inst} {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        return ""
+    }
+    set net [$clock_pin getNet]
+    set names [$net getName]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lappend names [[$driver getInst] getName]
+    }
+    if {[regexp {(east|west|south|north|ctrl)} $names branch]} {
+        return $branch
+    }
+    return ""
+}
+
+proc branch_hop_clock_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set scan_in [$inst findITerm SI]
+        if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+            continue
+        }
+        # Walk back through hold and repair buffers to the launching
+        # register; a chain head ends at its scan_in port.
+        set net [$scan_in getNet]
+        set source ""
+        for {set step 0} {$step < 16} {incr step} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set gate [$driver getInst]
+            if {[$gate findITerm CLK] ne "NULL"} {
+                set source $gate
+                break
+            }
+            set input [$gate findITerm A]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set net [$input getNet]
+        }
+        set capture [clock_branch $inst]
+        if {$source eq "" || [clock_branch $source] ne $capture} {
+            lappend pins [get_pins "[$inst getName]/CLK"]
+        }
+    }
+    return $pins
 }
 
 # The platform gives M8 and M9 no resistance, which stops the grid
