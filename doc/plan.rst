@@ -636,6 +636,8 @@ The external delays are the specification's locked limits. Every clock has 30 ps
 
 The budgets follow the direction a signal travels, so ``rsp_ready`` and ``m_axi_arready`` get the input delays and ``miss_ready`` and ``m_axi_rready`` the output delays of their groups. The BIST pins are not in the locked limits, and we constrain them like the register port, at 1.0 ns on ``clk_ctrl``.
 
+Every input budget has a minimum input delay of 0 against the mean clock arrival of the port registers. The requirements give no hold figure for the ports, so we assume that the hub, the host interface and the chip test controller launch on the same clock with a minimum clock-to-output of 0. Hold repair pays for that assumption on the input paths (run K1: 1,354 of the tree stage's 3,557 hold buffers end on them). A larger minimum clock-to-output from the hub can be entered as the minimum input delay, and those buffers then fall away.
+
 Decisions from the protocol models and the second review
 --------------------------------------------------------
 

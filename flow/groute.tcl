@@ -51,22 +51,29 @@ repair_shift_hold 12 40
 # On run R7 the sizing and hold buffers after the electrical repair, and
 # the incremental route of their nets, left 7 slew violations (worst
 # 443.6 ps on beat_data_q[60]), so the electrical repair runs again after
-# them, and once more on the new routes if anything is left.
+# them. A trial of that on R7's tree then lost 27 ps of setup on the new
+# routes (a collar address net rebuffered after the setup repair), so a
+# second round repeats every repair on the new routes if either slips.
 repair_electrical 25
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
 estimate_parasitics -global_routing
 set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "PTW: $electrical_left slew and capacitance violations after the incremental route"
-if {$electrical_left > 0} {
+set setup_left [sta::format_time [sta::worst_slack_cmd max] 3]
+puts "PTW: after the incremental route, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps"
+if {$electrical_left > 0 || $setup_left < 20} {
     global_route -start_incremental
     estimate_parasitics -global_routing
     repair_electrical 25
+    repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin 12
+    repair_shift_hold 12 40
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
     estimate_parasitics -global_routing
 }
+
 set timing_report $build/reports/groute_timing.rpt
 report_worst_slack -max -digits 1 > $timing_report
 report_tns -digits 1 >> $timing_report
