@@ -38,12 +38,24 @@ estimate_parasitics -global_routing
 # margin in run T1).
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+# SLEW MARGINS
+# On run R7 the nets over the slew limit once extracted read 1.07 to 1.17
+# times their global-route slew, and the collar input nets up to 1.26
+# times: routed shorter, but with more coupling per um. Every net is
+# repaired here with a 20% margin and the collar inputs with 25%.
+proc repair_slew_margins {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 20
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    repair_electrical 25
+}
+
 # The margins are what detailed routing took after this stage on run R6,
 # measured with the estimate figures of load.tcl (scripts/rc_compare.tcl on
 # the worst 1,000 setup endpoints at SS and the worst 200 hold endpoints at
 # FF). Setup lost up to 29 ps at the 90th percentile outside the beat-select
 # detour that placement now buffers, and hold lost at most 10.3 ps.
-repair_electrical 25
+repair_slew_margins
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 12
 repair_shift_hold 12 40
@@ -54,7 +66,7 @@ repair_shift_hold 12 40
 # them. A trial of that on R7's tree then lost 27 ps of setup on the new
 # routes (a collar address net rebuffered after the setup repair), so a
 # second round repeats every repair on the new routes if either slips.
-repair_electrical 25
+repair_slew_margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
@@ -65,7 +77,7 @@ puts "PTW: after the incremental route, $electrical_left slew and capacitance vi
 if {$electrical_left > 0 || $setup_left < 20} {
     global_route -start_incremental
     estimate_parasitics -global_routing
-    repair_electrical 25
+    repair_slew_margins
     repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin 12
     repair_shift_hold 12 40
