@@ -107,7 +107,8 @@ $(FLOW_BUILD)/7_route.odb: $(FLOW_BUILD)/7_1_groute.odb $(call stamp,flow/droute
 $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/7_route.odb $(call stamp,flow/extract.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,extract,EXTRACT_INPUT=7_route.odb)
 
-$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef $(call stamp,flow/eco.tcl) $(FLOW_TCL)
+$(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef \
+        $(call stamp,flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
 
 # The ECO stage's full reroute of run R7 lost 75 ps of setup that its
