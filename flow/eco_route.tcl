@@ -54,23 +54,62 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $build/reports/eco_congestion_$round.rpt
 
+proc count_violations {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set channel [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
+}
+
+# On R7's route the first try stopped at 6 violations from its fifth
+# iteration on, between new wires and held ones that the router could not
+# move. So the first route ends at its tenth iteration, every signal net
+# named in a remaining violation is released from its held wiring (never
+# a clock, rule or supply net), and all of them are routed again.
 set drc_report $build/reports/eco_drc_$round.rpt
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc ${drc_report}_first -verbose 1 -droute_end_iter 10
+set violations [count_violations ${drc_report}_first]
+set released {}
+if {$violations} {
+    set channel [open ${drc_report}_first]
+    set names [regexp -all -inline {net:(\S+)} [read $channel]]
+    close $channel
+    foreach {match name} $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [dict exists $eco_nets $name] || $name in $released} {
+            continue
+        }
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            odb::dbSWire_destroy $swire
+        }
+        $net clearSpecial
+        lappend released $name
+        dict set eco_nets $name 1
+    }
+    puts "ECO: $violations violations after the first route, [llength $released] held nets released: $released"
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $build/reports/eco_congestion_${round}_second.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [count_violations $drc_report]
+}
 
 # The routed nets' wires, for the splice into the database.
+set channel [open $eco_dir/round${round}_released.txt w]
+puts $channel [join $released \n]
+close $channel
 set channel [open $eco_dir/round${round}_wires.txt w]
 dict for {name value} $eco_nets {
     puts $channel [list $name [wire_text [$block findNet $name]]]
 }
 close $channel
 
-set violations 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
 set channel [open $eco_dir/round${round}_route.txt w]
-puts $channel "violations $violations"
+puts $channel "violations $violations released [llength $released]"
 close $channel
 puts "ECO: $violations router violations"
