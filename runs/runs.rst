@@ -278,4 +278,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 9,300 cells (sign-off) plus macros
      - `R7: fitted estimates, repair margins, branch buffers and the ECO reroute <r7_estimates_eco.rst>`_
 
+   * - E3
+     - ECO repair on R7's detailed route (repair view; the held-wire route not finished)
+     - +16.9
+     - 0
+     - +3.5 at FF, +3.6 at SS (new nets estimated)
+     - 12 added by the ECO (10 hold, 2 slew)
+     - 0 (45 nets)
+     - 6 after 16 iterations of the first route try
+     - not measured
+     - `E3: a minimal ECO stage on run R7's detailed route <e3_minimal_eco.rst>`_
+
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
