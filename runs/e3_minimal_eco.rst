@@ -35,11 +35,11 @@ Repair of round 1 (``logs/eco_repair_1.stdout``):
    ECO: hold pass 1, 0 endpoints left under 3.0 ps
    ECO: 32 cells changed (12 new), 45 nets to route
 
-The ten hold endpoints are the three scan hops and ``entry[2][20]``, ``skid_id_q[0][0]``, two ``sampled_word`` inputs in shift mode, and four macro address pins at FF (``u_upper_tag_ram_2`` ``addr_in[2]`` at -0.5 ps). Legalization moved the 21 new and resized cells by 79.6 um in all, 22.8 um at most.
+The ten hold endpoints are the three scan hops, ``entry[2][20]``, two ``sampled_word`` inputs in shift mode and four macro address pins at FF (``u_upper_tag_ram_2`` ``addr_in[2]`` at -0.5 ps). Legalization moved the 21 new and resized cells by 79.6 um in all, 22.8 um at most.
 
-Routing of round 1 read the patched design from DEF and held 65,125 nets as special wiring in 52 s, and the global route of the 45 nets had no overflow. The first detailed route went from 540 violations after its first iteration to 75, 50, 18, 18 and 7, and then stayed at 6 from the seventh iteration to the sixteenth, with a peak of 19.3 GB. Each of its "stubborn tiles" iterations took about 3 minutes, so we stopped it there. That try left no violation report, so the 6 were not located. The stage now ends the first route at its tenth iteration, releases the held signal nets that the remaining violations name, and routes once more.
+Routing of round 1 read the patched design from DEF and held 65,125 nets as special wiring, and the global route of the 45 nets had no overflow. The first detailed route went from 540 violations after its first iteration to 75, 50, 18, 18 and 7, and then stayed at 6 from the seventh iteration on, with a peak of 19.3 GB. Its "stubborn tiles" iterations are slow (3 min 14 s for the fifth), so we stopped it in the sixteenth. That try left no violation report, so the 6 were not located. The stage now ends the first route at its tenth iteration, releases the held signal nets that the remaining violations name, and routes once more.
 
-The held-wire route was checked on a small case first. Three nets of R7's final DEF (``_00620_``, ``net7495`` and ``beat_data_q[60]``) lost their wires while the other 65,155 nets were held, and the router reached 0 violations in its fourth iteration (2 min 47 s, 5.1 GB). Spliced into R7's ``7_route.odb``, the three nets changed no clock net's wire (690 compared). The same comparison reported ``clock_core_north`` as changed when one point of its wire was moved by one database unit.
+The held-wire route was checked on a small case first. Three nets of R7's final DEF (``_00620_``, ``net7495`` and ``beat_data_q[60]``) lost their wires while the other 65,155 nets were held (52 s), and the router reached 0 violations after four iterations (2 min 47 s, 5.1 GB). Spliced into R7's ``7_route.odb``, the three nets changed no clock net's wire (690 compared). The same comparison reported ``clock_core_north`` as changed when one point of its wire was moved by one database unit.
 
 .. list-table:: Figures of the stage's own timing (SPEF read for each corner; func unless marked)
    :header-rows: 1
@@ -100,7 +100,7 @@ The repair column times new and changed nets on the placement estimate, so it is
 Not done or not checked
 -----------------------
 
-* The routed result. The second try (release of the nets named in the remaining violations) was started on round 1's patched design but waited for 24 GB of free memory, which another run's detailed route held, and had not reached its detailed route when this record was written. The splice, the clock comparison on the routed database, extraction and timing after routing were therefore not run, and no second or third round either.
+* The routed result. The second try (release of the nets named in the remaining violations) was started on round 1's patched design by hand, with routing and splice as separate sessions. It held its nets and routed them globally, then waited from 11:33 to 12:07 for 24 GB of free memory before its detailed route, while the machine had only 15 to 19 GB free, and was stopped there. The release step, the splice, the clock comparison on the routed database, extraction and timing after routing were therefore not run, and neither were a second or third round or the stage as one ``make eco`` run.
 * The 6 violations of the first try were not located, since the router writes its report only at its end.
 * Sign-off was not run. The bist mode was not timed by the stage.
-* Held clock wires lose their rule inside the scratch session, so new wires can come within the normal spacing of a clock trunk there. Sign-off's DRC does not check the rule's double spacing, but the coupling on those trunks was not measured.
+* Held clock wires lose their rule inside the scratch session, so a new wire may come within the layer's normal spacing of a clock trunk instead of the rule's double spacing. This was not checked.
