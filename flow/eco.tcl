@@ -42,8 +42,13 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     lassign $status - cells nets
+    file delete $eco_dir/round${round}_released.txt
     run_session eco_route $round
-    lassign [read_file $eco_dir/round${round}_route.txt] - violations
+    lassign [read_file $eco_dir/round${round}_route.txt] - violations - released
+    if {$violations && $released} {
+        run_session eco_route $round
+        lassign [read_file $eco_dir/round${round}_route.txt] - violations - released
+    }
     run_session eco_splice $round
     array set splice [read_file $eco_dir/round${round}_splice.txt]
     lappend summary "round $round: $cells cells changed, $nets nets routed, $violations router violations,\

@@ -169,6 +169,23 @@ proc larger_masters {master_name} {
     return $masters
 }
 
+# THRESHOLD SWAPS
+# The flavours of a cell share one layout, so a swap keeps every wire. A
+# failing net's driver first goes to SLVT, and a hold path's buffers go one
+# flavour slower, SLVT to LVT and LVT to RVT. RVT is kept out of every
+# other repair, and is used here only where it keeps the route as it is.
+proc flavor_master {master_name from to} {
+    if {![regexp "^(.+)_ASAP7_75t_$from\$" $master_name -> base]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return [$master getName]
+}
+
+set swapped 0
 set resized 0
 set buffered 0
 foreach net_name $electrical {
@@ -180,6 +197,13 @@ foreach net_name $electrical {
     }
     set inst [[sta::sta_to_db_pin $driver] getInst]
     set start [[$inst getMaster] getName]
+    set faster [flavor_master $start L SL]
+    if {$faster ne ""} {
+        replace_cell [$inst getName] $faster
+        incr swapped
+        puts [format "ECO: %s %s -> %s, worst pin at %.2f of its limit" [$inst getName] $start $faster [net_ratio $net]]
+        set start $faster
+    }
     set ratio [net_ratio $net]
     foreach master [larger_masters $start] {
         if {$ratio < $slew_target} {
@@ -212,6 +236,60 @@ proc driver_location {pin} {
                 [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+proc hold_slack {pin} {
+    set slack 1e30
+    foreach scene {ss ff} {
+        foreach path_end [find_timing_paths -path_delay min -corner $scene -to $pin -group_path_count 1 -endpoint_path_count 1] {
+            set slack [expr {min($slack, [sta::format_time [$path_end slack] 3])}]
+        }
+    }
+    return $slack
+}
+
+set setup_floor [expr {min(0.0, [sta::format_time [sta::worst_slack_cmd max] 3])}]
+dict for {pin_name slack} $holds {
+    set pin [get_pins $pin_name]
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    foreach path_pin [lrange [lreverse [lmap ref [[$path_end path] pins] {get_full_name $ref}]] 1 end] {
+        if {$slack >= $hold_margin} {
+            break
+        }
+        set cell [get_cells -quiet -of_objects [get_pins -quiet $path_pin]]
+        if {$cell eq ""} {
+            continue
+        }
+        if {[[sta::sta_to_db_inst $cell] findITerm CLK] ne "NULL"} {
+            break
+        }
+        if {![string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set output [[$inst findITerm Y] getNet]
+        if {[$inst isDoNotTouch] || $output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach {from to} {SL L L R} {
+            set slower [flavor_master $master $from $to]
+            if {$slower eq ""} {
+                continue
+            }
+            replace_cell [$inst getName] $slower
+            if {[sta::format_time [sta::worst_slack_cmd max] 3] < $setup_floor} {
+                replace_cell [$inst getName] $master
+                break
+            }
+            incr swapped
+            set slack [hold_slack $pin]
+            puts [format "ECO: %s %s -> %s, %s hold at %.1f ps" [$inst getName] $master $slower $pin_name $slack]
+            break
+        }
+    }
+}
+set holds [hold_endpoints $hold_margin]
+puts "ECO: after threshold swaps, [dict size $holds] hold endpoints under $hold_margin ps"
+
 set hold_buffers 0
 for {set pass 1} {$pass <= 2 && [dict size $holds]} {incr pass} {
     dict for {pin_name slack} $holds {
@@ -233,7 +311,7 @@ puts $summary_after
 set channel [open $build/reports/eco_repair_$round.rpt w]
 puts $channel $summary
 puts $channel $summary_after
-puts $channel "resized $resized, slew buffers $buffered, hold buffers $hold_buffers"
+puts $channel "threshold swaps $swapped, resized $resized, slew buffers $buffered, hold buffers $hold_buffers"
 close $channel
 
 # LEGALIZATION
@@ -241,6 +319,11 @@ close $channel
 # E1's new buffers met the pin escapes, and two sites from their
 # neighbours, whose pins an abutting cell blocked in E2.
 remove_fillers
+proc layout_of {master_name} {
+    regsub {_ASAP7_75t_\w+$} $master_name {} base
+    return $base
+}
+
 set changed [dict create]
 set locked {}
 set movable {}
@@ -251,7 +334,7 @@ foreach inst [$block getInsts] {
         set move 0
     } else {
         dict set changed $name $inst
-        set move [expr {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [lindex $state 0]}]
+        set move [expr {![dict exists $before $name] || [layout_of [lindex [dict get $before $name] 0]] ne [layout_of [lindex $state 0]]}]
     }
     if {$move} {
         lappend movable $inst

@@ -32,6 +32,22 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
+# Nets released by an earlier try of this round lose their wires here and
+# are routed with the ECO's own.
+set released_before {}
+if {[file exists $eco_dir/round${round}_released.txt]} {
+    set channel [open $eco_dir/round${round}_released.txt]
+    set released_before [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach name $released_before {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    dict set eco_nets $name 1
+}
+
 set held 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -66,15 +82,21 @@ proc count_violations {file} {
 
 # On R7's route the first try stopped at 6 violations from its fifth
 # iteration on, between new wires and held ones that the router could not
-# move. So the first route ends at its tenth iteration, every signal net
-# named in a remaining violation is released from its held wiring (never
-# a clock, rule or supply net), and all of them are routed again.
+# move, and on R8's a new buffer's pin shorted a held M2 wire. So the
+# route ends at its tenth iteration, and every signal net named in a
+# remaining violation is released from its held wiring (never a clock,
+# rule or supply net) for a second session, which routes them with the
+# rest. Routing them again in the same session stopped with DRT-0218 (a
+# guide not connected to the released net's pins).
 set drc_report $build/reports/eco_drc_$round.rpt
-detailed_route -output_drc ${drc_report}_first -verbose 1 -droute_end_iter 10
-set violations [count_violations ${drc_report}_first]
-set released {}
-if {$violations} {
-    set channel [open ${drc_report}_first]
+if {[llength $released_before]} {
+    set drc_report ${drc_report}_second
+}
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 10
+set violations [count_violations $drc_report]
+set released $released_before
+if {$violations && ![llength $released_before]} {
+    set channel [open $drc_report]
     set names [regexp -all -inline {net:(\S+)} [read $channel]]
     close $channel
     foreach {match name} $names {
@@ -85,18 +107,9 @@ if {$violations} {
         if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
             continue
         }
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
-        }
-        $net clearSpecial
         lappend released $name
-        dict set eco_nets $name 1
     }
-    puts "ECO: $violations violations after the first route, [llength $released] held nets released: $released"
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
-        -congestion_report_file $build/reports/eco_congestion_${round}_second.rpt
-    detailed_route -output_drc $drc_report -verbose 1
-    set violations [count_violations $drc_report]
+    puts "ECO: $violations violations after the first route, [llength $released] held nets to release: $released"
 }
 
 # The routed nets' wires, for the splice into the database.
