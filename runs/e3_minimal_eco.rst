@@ -104,3 +104,8 @@ Not done or not checked
 * The 6 violations of the first try were not located, since the router writes its report only at its end.
 * Sign-off was not run. The bist mode was not timed by the stage.
 * Held clock wires lose their rule inside the scratch session, so a new wire may come within the layer's normal spacing of a clock trunk instead of the rule's double spacing. This was not checked.
+
+On run R8's route
+-----------------
+
+Before R8 the stage gained threshold swaps ahead of resizing and buffering (a failing net's driver to SLVT, a hold path's buffers one flavour slower), and a second route session for the held nets that a remaining violation names, since routing them again inside the first session stopped with ``DRT-0218``. On R8's detailed route the stage changed 13 cells (5 new), routed 12 nets, and ended with 0 router violations, 0 of 690 clock nets changed, setup +25.2 ps at SS and hold +3.0 ps at SS and FF with no slew or capacitance violation on its own extraction (run R8). The stage has still not been run to its end on R7's route.

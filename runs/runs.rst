@@ -267,6 +267,26 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not measured
      - `E2: why the ECO stage's route left violations, and a full reroute <e2_eco_reroute.rst>`_
 
+   * - H1
+     - R7's tree, global-route and final databases timed again with the shift constraints (no new run)
+     - n/a
+     - n/a
+     - -18.2 at SS extracted on a hop that read +14.2 at global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `H1: hold on scan hops between clock branches <h1_scan_hop_hold.rst>`_
+   * - S2
+     - global route on R7's tree with the hop margin and the slew margins, two trials (no detailed route)
+     - +4.0, then +32.6 with the second round
+     - 0
+     - +12.0
+     - 406 at global route (second trial)
+     - none
+     - not routed
+     - not measured
+     - `S2: slew on the collar inputs and long nets, repaired at global route <s2_route_slew.rst>`_
    * - R7
      - sign-off (SIGNOFF OPEN); release 1.1
      - +16.9
