@@ -111,10 +111,11 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef \
         $(call stamp,flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
 
-# The final stage takes the ECO stage's database. The stage stops with an
-# error when it cannot close what fails, and ECO=0 takes the detailed route
-# as it is.
-ECO ?= 1
+# The ECO stage closed timing and slew on run R8's route, but its held-wire
+# route left corner-to-corner spacing errors beside the held wires that its
+# router did not report, so the final stage takes the detailed route unless
+# ECO=1. The stage stops with an error when it cannot close what fails.
+ECO ?= 0
 FINISH_INPUT = $(if $(filter 1,$(ECO)),7_eco.odb,7_route.odb)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINISH_INPUT) $(call stamp,flow/finish.tcl scripts/clock_report.tcl) $(FLOW_TCL)
