@@ -213,7 +213,7 @@ proc repair_shift_hold {margin {hop_margin 0}} {
 # Scan hops inside one branch lost at most 12.1 ps of hold from global
 # route to extraction, hops from east to south or north up to 32.4 ps, and
 # hops from a scan_in port up to 28.6 ps. The stitcher orders chains by
-# location, so the crossings are few (47 hops and 16 chain heads on R7).
+# location, so the crossings are few (52 hops and 16 chain heads on R7).
 # Their capture clock pins are returned here, to take a larger margin.
 set hold_uncertainty 8   ;# ptw.sdc, every clock
 
