@@ -108,4 +108,4 @@ Not done or not checked
 On run R8's route
 -----------------
 
-Before R8 the stage gained threshold swaps ahead of resizing and buffering (a failing net's driver to SLVT, a hold path's buffers one flavour slower), and a second route session for the held nets that a remaining violation names, since routing them again inside the first session stopped with ``DRT-0218``. On R8's detailed route the stage changed 13 cells (5 new), routed 12 nets, and ended with 0 router violations, 0 of 690 clock nets changed, setup +25.2 ps at SS and hold +3.0 ps at SS and FF with no slew or capacitance violation on its own extraction (run R8). The stage has still not been run to its end on R7's route.
+Before R8 the stage gained threshold swaps ahead of resizing and buffering (a failing net's driver to SLVT, a hold path's buffers one flavour slower), and a second route session for the held nets that a remaining violation names, since routing them again inside the first session stopped with ``DRT-0218``. On R8's detailed route the stage changed 13 cells (5 new), routed 12 nets, and ended with 0 router violations, 0 of 690 clock nets changed, setup +25.2 ps at SS and hold +3.0 ps at SS and FF with no slew or capacitance violation on its own extraction (run R8). Sign-off on that database then failed its routing and drc checks on 4 and 2 corner-to-corner spacing errors between the routed nets and held wires, which the scratch session's router does not check against special wiring, so the final stage still takes the detailed route (``ECO ?= 0``). The stage has still not been run to its end on R7's route.

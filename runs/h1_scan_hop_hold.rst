@@ -1,7 +1,7 @@
 H1: hold on scan hops between clock branches
 ============================================
 
-Run R7 missed hold on three scan hops at every corner, all from ``u_host_read.m_axi_arvalid`` or ``m_axi_arid[0]`` into the ``SI`` pins of ``u_host_read.skid_id_q``. Sign-off read -18.2 ps at SS, -10.9 ps at TT and -7.3 ps at FF. The global-route repair had left these endpoints above its 12 ps margin. This run reads the same endpoints on R7's tree, global-route and routed databases, finds which part of the slack moves, and sets the fix at global route.
+Run R7 missed hold on three scan hops at SS and two at TT and FF, into the ``SI`` pins of ``u_host_read.skid_id_q[1][5]`` (from ``m_axi_arvalid``), ``skid_id_q[1][4]`` (from ``m_axi_arid[4]``) and ``u_rsp_format.u_queue.entry[2][20]`` (from ``skid_id_q[0][3]``). Sign-off read -18.2 ps at SS, -10.9 ps at TT and -7.3 ps at FF. The global-route repair had left these endpoints above its 12 ps margin. This run reads the same endpoints on R7's tree, global-route and routed databases, finds which part of the slack moves, and sets the fix at global route.
 
 Where the slack moves
 ---------------------
@@ -88,7 +88,7 @@ All 10,715 scan hops on R7 were sorted by the clock branch of their launching an
      - 4.8
      - 2.9 (some gain up to 17.1)
 
-The 12 ps margin covers every hop inside one branch. Only hops between branches, and the chain heads, whose launch is the port's budget against the mean arrival, lose more.
+The 12 ps margin covers the hops inside one branch, to within 0.1 ps at FF. Only hops between branches, and the chain heads, whose launch is the port's budget against the mean arrival, lose more.
 
 The fix
 -------

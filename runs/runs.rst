@@ -308,5 +308,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 6 after 16 iterations of the first route try
      - not measured
      - `E3: a minimal ECO stage on run R7's detailed route <e3_minimal_eco.rst>`_
+   * - R8
+     - sign-off (SIGNOFF OPEN) on the detailed route; release 1.2. The ECO stage's database failed sign-off (routing, drc)
+     - +25.1
+     - 0
+     - -1.2 at FF, -0.03 at TT, +3.0 at SS (ECO stage: +3.0 at SS and FF)
+     - 5,165 (761 placement, 4,000 tree, 404 global route)
+     - none
+     - 0 (ECO stage: 4 routing and 2 deck spacing errors)
+     - 9,342 cells (sign-off) plus macros
+     - `R8: hop margin, slew margins and the minimal ECO <r8_hop_margin_slew_eco.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
