@@ -9,7 +9,13 @@ set macro_names {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x256 
 # A timing view is written with its own corner alone, since with both
 # loaded the fast view takes the slow clock-to-output.
 source $platform/liberty_suppressions.tcl
+# Sign-off holds hold at TT as well, and run R8 missed there on an input
+# (miss_data[42], -0.03 ps) with SS and FF met: a stage that repairs hold
+# sets ::flow_corners to {ss SS tt TT ff FF} before it sources this file.
 set corner_list {ss SS ff FF}
+if {[info exists ::flow_corners]} {
+    set corner_list $::flow_corners
+}
 if {[info exists ::env(FLOW_CORNER)]} {
     set corner_list [dict filter $corner_list key $::env(FLOW_CORNER)]
 }
