@@ -6,17 +6,29 @@ set threads [ord::thread_count]
 set started [clock seconds]
 
 # SESSIONS
-# Repair, routing and the splice with extraction each run in an
-# OpenROAD session of their own: the router works on a scratch copy read
-# from DEF, and extraction rewrites the wires of the session it runs in.
-proc run_session {stage round} {
+# Repair, routing, the splice, the check and extraction each run in an
+# OpenROAD session of their own, at the driver's thread count: the router
+# works on a scratch copy read from DEF, and extraction rewrites the wires
+# of the session it runs in.
+proc run_session {stage round {try 0}} {
     set ::env(ECO_ROUND) $round
+    set ::env(ECO_TRY) $try
     set log $::build/logs/${stage}_$round
-    puts "ECO: round $round, $stage ([clock format [clock seconds] -format %T])"
+    if {$try} {
+        append log _$try
+    }
+    puts "ECO: round $round, $stage [expr {$try ? "try $try " : ""}]([clock format [clock seconds] -format %T])"
     if {[catch {exec openroad -no_init -no_splash -exit -threads $::threads -log $log.log \
                     $::root/flow/$stage.tcl > $log.stdout 2>@1} message]} {
         error "$stage of round $round failed, see $log.stdout: $message"
     }
+}
+
+proc read_file_or_empty {file} {
+    if {![file exists $file]} {
+        return ""
+    }
+    return [read_file $file]
 }
 
 proc read_file {file} {
@@ -28,12 +40,18 @@ proc read_file {file} {
 
 # ROUNDS
 # A first repair and at most two more while the extracted route still
-# fails.
-set ::env(ECO_INPUT) $build/7_route.odb
-set ::env(ECO_SPEF) $build/7_route.spef
+# fails. Each round routes its nets in up to four tries: a try whose route
+# or check leaves a marker releases the signal nets beside it, which the
+# next try routes again with the ECO's own.
+file delete -force $build/7_eco.odb $build/7_eco.spef
+set input_odb $build/7_route.odb
+set input_spef $build/7_route.spef
 set summary {}
 set result "not repaired"
+set max_tries 4
 for {set round 1} {$round <= 3} {incr round} {
+    set ::env(ECO_INPUT) $input_odb
+    set ::env(ECO_SPEF) $input_spef
     run_session eco_repair $round
     set status [read_file $eco_dir/round${round}_status.txt]
     if {$status eq "clean"} {
@@ -43,22 +61,40 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     lassign $status - cells nets
     file delete $eco_dir/round${round}_released.txt
-    run_session eco_route $round
-    lassign [read_file $eco_dir/round${round}_route.txt] - violations - released
-    if {$violations && $released} {
-        run_session eco_route $round
+    set clean 0
+    for {set try 1} {$try <= $max_tries} {incr try} {
+        run_session eco_route $round $try
         lassign [read_file $eco_dir/round${round}_route.txt] - violations - released
+        if {$violations} {
+            lappend summary "round $round try $try: $violations router violations, $released nets released"
+            if {!$released} {
+                break
+            }
+            continue
+        }
+        run_session eco_splice $round $try
+        run_session eco_check $round $try
+        array set check [read_file $eco_dir/round${round}_check.txt]
+        lappend summary "round $round try $try: 0 router violations, $check(markers) markers and            $check(rule) rule spacing violations on the spliced database, $check(released) nets released"
+        if {!$check(markers) && !$check(rule)} {
+            set clean 1
+            break
+        }
+        if {!$check(released)} {
+            break
+        }
     }
-    run_session eco_splice $round
-    array set splice [read_file $eco_dir/round${round}_splice.txt]
-    lappend summary "round $round: $cells cells changed, $nets nets routed, $violations router violations,\
-        $splice(clock_nets_changed) clock nets with changed wires"
-    set ::env(ECO_INPUT) $build/7_eco.odb
-    set ::env(ECO_SPEF) $build/7_eco.spef
-    if {$violations} {
-        set result "router violations"
+    if {!$clean} {
+        set result "route violations left in round $round"
         break
     }
+    run_session eco_time $round
+    array set splice [read_file $eco_dir/round${round}_splice.txt]
+    lappend summary "round $round: $cells cells changed, $nets nets routed with        [llength [split [string trim [read_file_or_empty $eco_dir/round${round}_released.txt]] \n]] released,        $splice(clock_nets_changed) clock nets with changed wires"
+    set input_odb $eco_dir/round${round}_final.odb
+    set input_spef $eco_dir/round${round}_final.spef
+    file rename -force $eco_dir/spliced.odb $input_odb
+    file rename -force $eco_dir/spliced.spef $input_spef
     if {!$splice(failed)} {
         set result passed
         break
@@ -66,10 +102,12 @@ for {set round 1} {$round <= 3} {incr round} {
     set result "still failing after round $round"
 }
 
-# A database that needed no repair goes through as it is.
-if {![file exists $build/7_eco.odb]} {
-    file copy -force $build/7_route.odb $build/7_eco.odb
-    file copy -force $build/7_route.spef $build/7_eco.spef
+# The final stage takes the ECO's database only when every round routed
+# clean and timing, slew and the clock wires passed; a route that needed
+# no repair goes through as it is.
+if {$result eq "passed"} {
+    file copy -force $input_odb $build/7_eco.odb
+    file copy -force $input_spef $build/7_eco.spef
 }
 
 lappend summary "result: $result" "runtime [expr {([clock seconds] - $started) / 60}] min at $threads threads"

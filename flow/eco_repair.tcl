@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set ::flow_corners {ss SS tt TT ff FF}
 read_db $::env(ECO_INPUT)
 source $::env(PTW_ROOT)/flow/load.tcl
 source $root/flow/eco_wires.tcl
@@ -11,7 +12,7 @@ set hold_margin 3.0                      ;# ps
 set slew_target 0.9                      ;# of the limit, on resized and buffered nets
 
 # EXTRACTED PARASITICS
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     read_spef -corner $scene $::env(ECO_SPEF)
 }
 report_parasitic_annotation
@@ -22,11 +23,11 @@ if {$round == 1} {
 }
 
 # FAILING ENDPOINTS AND NETS
-# Hold in the functional and shift modes at both corners, slew and
-# capacitance at SS. Slacks are in seconds, the margin in ps.
+# Hold in every mode at every corner that sign-off holds (SS, TT, FF),
+# slew and capacitance at SS. Slacks are in seconds, the margin in ps.
 proc hold_endpoints {margin} {
     set pins [dict create]
-    foreach sdc {ptw_shift ptw_func} {
+    foreach sdc {ptw_shift ptw_bist ptw_func} {
         read_sdc $::root/flow/sdc/$sdc.sdc
         set_propagated_clock [all_clocks]
         foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
@@ -37,7 +38,7 @@ proc hold_endpoints {margin} {
                 dict set pins $name $slack
             }
         }
-        foreach scene {ss ff} {
+        foreach scene {ss tt ff} {
             set ::worst_hold($sdc,$scene) [expr {[sta::worst_slack_scene $scene min] * 1e12}]
         }
     }
@@ -64,15 +65,17 @@ proc electrical_nets {} {
 
 proc timing_summary {title} {
     set lines [list "== $title"]
-    foreach scene {ss ff} {
+    foreach scene {ss tt ff} {
         foreach check {max min} {
             lappend lines [format "func %s %s wns %.1f tns %.1f" $scene $check \
                 [expr {[sta::worst_slack_scene $scene $check] * 1e12}] \
                 [expr {[sta::total_negative_slack_scene_cmd $scene $check] * 1e12}]]
         }
     }
-    foreach scene {ss ff} {
-        lappend lines [format "shift %s min wns %.1f" $scene $::worst_hold(ptw_shift,$scene)]
+    foreach sdc {ptw_shift ptw_bist} {
+        foreach scene {ss tt ff} {
+            lappend lines [format "%s %s min wns %.1f" $sdc $scene $::worst_hold($sdc,$scene)]
+        }
     }
     lappend lines "max slew violations [sta::max_slew_violation_count]"
     lappend lines "max capacitance violations [sta::max_capacitance_violation_count]"
@@ -238,7 +241,7 @@ proc driver_location {pin} {
 
 proc hold_slack {pin} {
     set slack 1e30
-    foreach scene {ss ff} {
+    foreach scene {ss tt ff} {
         foreach path_end [find_timing_paths -path_delay min -corner $scene -to $pin -group_path_count 1 -endpoint_path_count 1] {
             set slack [expr {min($slack, [sta::format_time [$path_end slack] 3])}]
         }

@@ -24,7 +24,14 @@ set block [ord::get_db_block]
 # clock trunks with their rules too (run E2), and marking them FIXED or
 # dont_touch does not stop it. Every net outside the ECO is therefore made
 # special, with its wires as special wiring, so that the router sees them
-# only as obstacles.
+# only as obstacles. It does not check the LEF's corner-to-corner spacing
+# (M2.S.6, M3.S.6) against special wiring: on run R8 drt::check_drc found
+# the 4 corner spacing errors of the spliced database there and none in
+# this session with the same wires. The check session (eco_check.tcl)
+# therefore checks the spliced database, and the signal nets it names are
+# released and routed again here with the ECO's own. Held wires of a net
+# with a non-default rule are widened by the rule's extra spacing
+# (hold_as_special), so new wires keep the clock rule's double spacing.
 set channel [open $eco_dir/round${round}_nets.txt]
 set eco_nets [dict create]
 foreach name [split [string trim [read $channel]] \n] {
@@ -32,8 +39,8 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 
-# Nets released by an earlier try of this round lose their wires here and
-# are routed with the ECO's own.
+# Nets released by an earlier try of this round, by the router or by the
+# check, lose their wires here and are routed with the ECO's own.
 set released_before {}
 if {[file exists $eco_dir/round${round}_released.txt]} {
     set channel [open $eco_dir/round${round}_released.txt]
@@ -85,17 +92,15 @@ proc count_violations {file} {
 # move, and on R8's a new buffer's pin shorted a held M2 wire. So the
 # route ends at its tenth iteration, and every signal net named in a
 # remaining violation is released from its held wiring (never a clock,
-# rule or supply net) for a second session, which routes them with the
+# rule or supply net) for the next session, which routes them with the
 # rest. Routing them again in the same session stopped with DRT-0218 (a
 # guide not connected to the released net's pins).
-set drc_report $build/reports/eco_drc_$round.rpt
-if {[llength $released_before]} {
-    set drc_report ${drc_report}_second
-}
+set try $::env(ECO_TRY)
+set drc_report $build/reports/eco_drc_${round}_$try.rpt
 detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 10
 set violations [count_violations $drc_report]
 set released $released_before
-if {$violations && ![llength $released_before]} {
+if {$violations} {
     set channel [open $drc_report]
     set names [regexp -all -inline {net:(\S+)} [read $channel]]
     close $channel
@@ -109,7 +114,7 @@ if {$violations && ![llength $released_before]} {
         }
         lappend released $name
     }
-    puts "ECO: $violations violations after the first route, [llength $released] held nets to release: $released"
+    puts "ECO: $violations violations, [expr {[llength $released] - [llength $released_before]}] held nets released for the next try"
 }
 
 # The routed nets' wires, for the splice into the database.
@@ -123,6 +128,6 @@ dict for {name value} $eco_nets {
 close $channel
 
 set channel [open $eco_dir/round${round}_route.txt w]
-puts $channel "violations $violations released [llength $released]"
+puts $channel "violations $violations released [expr {[llength $released] - [llength $released_before]}]"
 close $channel
 puts "ECO: $violations router violations"

@@ -130,21 +130,13 @@ proc replay_wire {net ops} {
     $encoder end
 }
 
-# HELD WIRES AS SPECIAL WIRING
-# Every segment becomes a rectangle, extended by half its width at each
-# end unless the point gives its own extension, and every via a via box.
-proc hold_as_special {net} {
-    set block [$net getBlock]
+# WIRE GEOMETRY
+# A wire's shapes from its text: {rect LAYER xl yl xh yh} for each segment
+# and patch, {via VIA x y} for each via. A segment reaches past each end by
+# half its width, unless the point gives its own extension.
+proc wire_geometry {block ops} {
     set tech [[$block getDb] getTech]
-    set ops [wire_text $net]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $net setSpecial
-    if {![llength $ops]} {
-        return
-    }
-    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes {}
     set points [dict create]
     set last {}
     foreach op $ops {
@@ -174,19 +166,17 @@ proc hold_as_special {net} {
                     lassign $last x0 y0 ext0
                     set half [expr {$width / 2}]
                     if {$y0 == $y} {
-                        set xl [expr {min($x0, $x)}]
-                        set xh [expr {max($x0, $x)}]
                         set ext_low [expr {$x0 < $x ? $ext0 : $ext}]
                         set ext_high [expr {$x0 < $x ? $ext : $ext0}]
-                        odb::dbSBox_create $swire $layer [expr {$xl - $ext_low}] [expr {$y - $half}] \
-                            [expr {$xh + $ext_high}] [expr {$y + $width - $half}] NONE
+                        lappend shapes [list rect [$layer getName] \
+                            [expr {min($x0, $x) - $ext_low}] [expr {$y - $half}] \
+                            [expr {max($x0, $x) + $ext_high}] [expr {$y + $width - $half}]]
                     } else {
-                        set yl [expr {min($y0, $y)}]
-                        set yh [expr {max($y0, $y)}]
                         set ext_low [expr {$y0 < $y ? $ext0 : $ext}]
                         set ext_high [expr {$y0 < $y ? $ext : $ext0}]
-                        odb::dbSBox_create $swire $layer [expr {$x - $half}] [expr {$yl - $ext_low}] \
-                            [expr {$x + $width - $half}] [expr {$yh + $ext_high}] NONE
+                        lappend shapes [list rect [$layer getName] \
+                            [expr {$x - $half}] [expr {min($y0, $y) - $ext_low}] \
+                            [expr {$x + $width - $half}] [expr {max($y0, $y) + $ext_high}]]
                     }
                 }
                 set last $here
@@ -199,7 +189,7 @@ proc hold_as_special {net} {
                 } else {
                     set via [$block findVia $name]
                 }
-                odb::dbSBox_create $swire $via $x $y NONE
+                lappend shapes [list via $via $x $y]
                 if {[$via getBottomLayer] eq $layer} {
                     set layer [$via getTopLayer]
                 } else {
@@ -212,11 +202,98 @@ proc hold_as_special {net} {
             rect {
                 lassign $last x y
                 lassign $args dx1 dy1 dx2 dy2
-                odb::dbSBox_create $swire $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}] NONE
+                lappend shapes [list rect [$layer getName] [expr {$x + $dx1}] [expr {$y + $dy1}] \
+                    [expr {$x + $dx2}] [expr {$y + $dy2}]]
             }
+            iterm - bterm {}
             default {
-                error "cannot hold $kind in the wire of [$net getName]"
+                error "cannot read $kind in a wire"
             }
+        }
+    }
+    return $shapes
+}
+
+# A via's metal boxes at its place, as {rect LAYER ...}.
+proc via_metal {via x y} {
+    set rects {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        lappend rects [list rect [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $rects
+}
+
+# Every metal rectangle of a net's wire, vias included.
+proc wire_metal {net} {
+    set block [$net getBlock]
+    set rects {}
+    foreach shape [wire_geometry $block [wire_text $net]] {
+        if {[lindex $shape 0] eq "via"} {
+            lappend rects {*}[via_metal {*}[lrange $shape 1 end]]
+        } else {
+            lappend rects $shape
+        }
+    }
+    return $rects
+}
+
+# HELD WIRES AS SPECIAL WIRING
+# Every segment and patch becomes a rectangle and every via a via box. A
+# net with a non-default rule also gets its metal again, widened on every
+# side by its rule's spacing over the layer's, so that the layer spacing
+# which the router keeps to held wires gives the rule's spacing to the real
+# ones.
+proc rule_extra_spacing {net layer} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} {
+        return 0
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} {
+        return 0
+    }
+    return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
+proc hold_as_special {net} {
+    set block [$net getBlock]
+    set tech [[$block getDb] getTech]
+    set shapes [wire_geometry $block [wire_text $net]]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net setSpecial
+    if {![llength $shapes]} {
+        return
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set bloated {}
+    foreach shape $shapes {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire $via $x $y NONE
+            lappend bloated {*}[via_metal $via $x $y]
+        } else {
+            lassign $shape - layer_name xl yl xh yh
+            odb::dbSBox_create $swire [$tech findLayer $layer_name] $xl $yl $xh $yh NONE
+            lappend bloated $shape
+        }
+    }
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        return
+    }
+    foreach shape $bloated {
+        lassign $shape - layer_name xl yl xh yh
+        set layer [$tech findLayer $layer_name]
+        set extra [rule_extra_spacing $net $layer]
+        if {$extra > 0} {
+            odb::dbSBox_create $swire $layer [expr {$xl - $extra}] [expr {$yl - $extra}] \
+                [expr {$xh + $extra}] [expr {$yh + $extra}] NONE
         }
     }
 }

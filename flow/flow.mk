@@ -108,7 +108,8 @@ $(FLOW_BUILD)/7_route.spef: $(FLOW_BUILD)/7_route.odb $(call stamp,flow/extract.
 	$(call FLOW_STAGE,extract,EXTRACT_INPUT=7_route.odb)
 
 $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef \
-        $(call stamp,flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_wires.tcl) $(FLOW_TCL)
+        $(call stamp,flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_check.tcl \
+            flow/eco_time.tcl flow/eco_wires.tcl flow/sdc/ptw_bist.sdc) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
 
 # The ECO stage closed timing and slew on run R8's route, but its held-wire
