@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+set ::flow_corners {ss SS tt TT ff FF}
 read_db $::env(FLOW_BUILD)/6_cts.odb
 source $::env(PTW_ROOT)/flow/load.tcl
 set_propagated_clock [all_clocks]
@@ -55,10 +56,42 @@ proc repair_slew_margins {} {
 # the worst 1,000 setup endpoints at SS and the worst 200 hold endpoints at
 # FF). Setup lost up to 29 ps at the 90th percentile outside the beat-select
 # detour that placement now buffers, and hold lost at most 10.3 ps.
+# HOLD MARGINS
+# Run H2 read R8's hold on this stage's estimate against its extraction,
+# at SS, TT and FF. On the macro inputs the estimate lost up to 17.0 ps on
+# an address pin at FF (-1.2 ps after routing, against 12 on the estimate)
+# and 23.6 on a write-data pin whose FF slack had room; on the miss_data
+# input paths it lost up to 14.9, and the -0.03 ps miss came at TT, a
+# corner that this stage did not load until then. Each macro's clock pin
+# therefore takes an 18 ps margin, and the miss_data paths take 17 (15,
+# and the 1.5 ps by which three corners move the port budgets' reference
+# register). The BIST constraints are the functional ones, so the
+# functional pass covers BIST mode too.
+set macro_hold_margin 18
+set miss_hold_margin 17
+
+proc repair_hold {} {
+    set macro_clocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_clocks [get_pins "[$inst getName]/clk"]
+        }
+    }
+    if {[llength $macro_clocks] != 22} {
+        error "found [llength $macro_clocks] macro clock pins, not 22"
+    }
+    set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin - 12}] $macro_clocks
+    set_input_delay {*}[at_mean_arrival clk_core] -min [expr {12 - $::miss_hold_margin}] [get_ports {miss_valid miss_data[*]}]
+    puts "PTW: hold margin $::macro_hold_margin ps on [llength $macro_clocks] macro clock pins, $::miss_hold_margin ps on the miss inputs"
+    repair_timing -hold -hold_margin 12
+    read_sdc $::flow_sdc
+    set_propagated_clock [all_clocks]
+    repair_shift_hold 12 40
+}
+
 repair_slew_margins
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin 12
-repair_shift_hold 12 40
+repair_hold
 
 # On run R7 the sizing and hold buffers after the electrical repair, and
 # the incremental route of their nets, left 7 slew violations (worst
@@ -79,8 +112,7 @@ if {$electrical_left > 0 || $setup_left < 20} {
     estimate_parasitics -global_routing
     repair_slew_margins
     repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
-    repair_timing -hold -hold_margin 12
-    repair_shift_hold 12 40
+    repair_hold
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
     estimate_parasitics -global_routing
