@@ -44,9 +44,32 @@ set_propagated_clock [all_clocks]
 # times their global-route slew, and the collar input nets up to 1.26
 # times: routed shorter, but with more coupling per um. Every net is
 # repaired here with a 20% margin and the collar inputs with 25%.
+# A collar gate with a tied input may sit far from its macro pin, and its
+# output then runs along the macro's pin edge: on R8 the g_bit[45] gate of
+# u_lower_data_ram_0 stood 80 um from its pin, and its net read 250.6 ps
+# here and 322.0 ps extracted (1.29 times). Collar outputs over 60 um read
+# up to 1.37 times, so they are repaired once more with a 30% margin.
+proc collar_output_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match {*.u_select.g_bit*.u_select} [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL"} {
+                lappend nets $net
+            }
+        }
+    }
+    return $nets
+}
+
 proc repair_slew_margins {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20
+    set held [hold_nets_but [collar_output_nets]]
+    repair_design -slew_margin 30
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
     repair_electrical 25
 }
@@ -103,11 +126,20 @@ repair_slew_margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
-estimate_parasitics -global_routing
-set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-set setup_left [sta::format_time [sta::worst_slack_cmd max] 3]
-puts "PTW: after the incremental route, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps"
-if {$electrical_left > 0 || $setup_left < 20} {
+# A round's sizing, buffers and legalization send their nets back through
+# the router: on R8 the last one took beat_data_q[46] out of the band
+# under the completion-buffer pair and over u_cbuf_ram_0 (62 um became
+# 186 um, 423.8 ps), and nothing read it again. Every incremental route is
+# therefore read, and up to three more rounds run while slew or
+# capacitance is left or setup is under 20 ps.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -global_routing
+    set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set setup_left [sta::format_time [sta::worst_slack_cmd max] 3]
+    puts "PTW: after incremental route $round, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps"
+    if {$electrical_left == 0 && $setup_left >= 20} {
+        break
+    }
     global_route -start_incremental
     estimate_parasitics -global_routing
     repair_slew_margins
@@ -115,8 +147,8 @@ if {$electrical_left > 0 || $setup_left < 20} {
     repair_hold
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
-    estimate_parasitics -global_routing
 }
+estimate_parasitics -global_routing
 
 set timing_report $build/reports/groute_timing.rpt
 report_worst_slack -max -digits 1 > $timing_report
