@@ -74,7 +74,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
         run_session eco_splice $round $try
         run_session eco_check $round $try
-        array set check [read_file $eco_dir/round${round}_check.txt]
+        array set check [read_file $eco_dir/round${round}_check_$try.txt]
         lappend summary "round $round try $try: 0 router violations, $check(markers) markers and            $check(rule) rule spacing violations on the spliced database, $check(released) nets released"
         if {!$check(markers) && !$check(rule)} {
             set clean 1

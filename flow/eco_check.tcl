@@ -6,7 +6,11 @@ set try $::env(ECO_TRY)
 set eco_dir $build/eco
 source $root/flow/eco_wires.tcl
 
-read_db $eco_dir/spliced.odb
+set database $eco_dir/spliced.odb
+if {[info exists ::env(ECO_CHECK_DB)]} {
+    set database $::env(ECO_CHECK_DB)
+}
+read_db $database
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
@@ -27,7 +31,8 @@ if {![dict size $routed]} {
 }
 
 # A planted wire beside a rule net, for the check's own bad case.
-if {[info exists ::env(ECO_CHECK_PLANT)] && $::env(ECO_CHECK_PLANT)} {
+set plant [expr {[info exists ::env(ECO_CHECK_PLANT)] && $::env(ECO_CHECK_PLANT)}]
+if {$plant} {
     foreach net [$block getNets] {
         if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
             continue
@@ -154,7 +159,7 @@ dict for {name rects} $routed {
 # NETS TO RELEASE
 # Signal nets that a marker names beside a routed one are routed again
 # with it in the next try; clock, rule and supply nets never are.
-set channel [open $eco_dir/round${round}_released.txt a]
+set channel [open [expr {$plant ? "/dev/null" : "$eco_dir/round${round}_released.txt"}] a]
 set released {}
 set held {}
 dict for {marker nets} $markers {
@@ -191,6 +196,6 @@ puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
 
-set channel [open $eco_dir/round${round}_check.txt w]
+set channel [open $eco_dir/round${round}_check_$try.txt w]
 puts $channel [list markers [dict size $markers] rule [llength $rule_violations] released [llength $released]]
 close $channel

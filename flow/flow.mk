@@ -50,7 +50,7 @@ FLOW_TCL = $(call stamp,flow/load.tcl flow/settings.tcl flow/sdc/ptw.sdc flow/sd
 # STAGES
 # Synthesis follows the RTL files that design.json lists, not the bench
 # entries beside them.
-.PHONY: FORCE synth floorplan pdn scan place gplace cts groute route eco final gds views ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
+.PHONY: eco-check-bad FORCE synth floorplan pdn scan place gplace cts groute route eco final gds views ci-flow check-sdc check-floorplan check-floorplan-bad flow-image clean-flow
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -111,6 +111,16 @@ $(FLOW_BUILD)/7_eco.odb: $(FLOW_BUILD)/7_route.odb $(FLOW_BUILD)/7_route.spef \
         $(call stamp,flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/eco_splice.tcl flow/eco_check.tcl \
             flow/eco_time.tcl flow/eco_wires.tcl flow/sdc/ptw_bist.sdc) $(FLOW_TCL)
 	$(call FLOW_STAGE,eco)
+
+# The ECO check's own bad case: on a built ECO database, a wire planted
+# 1 nm inside a clock rule's spacing must be found.
+eco-check-bad: $(FLOW_BUILD)/7_eco.odb
+	cd $(PTW_ROOT) && ECO_ROUND=1 ECO_TRY=bad ECO_CHECK_PLANT=1 ECO_CHECK_DB=$(FLOW_BUILD)/7_eco.odb \
+	    $(OPENROAD) -log $(FLOW_BUILD)/logs/eco_check_bad.log $(PTW_ROOT)/flow/eco_check.tcl \
+	    > $(FLOW_BUILD)/logs/eco_check_bad.stdout 2>&1
+	@grep -q '^markers [0-9]* rule [1-9]' $(FLOW_BUILD)/eco/round1_check_bad.txt \
+	    && echo "eco-check-bad: the planted wire was found" \
+	    || (echo "eco-check-bad: the planted wire was not found"; exit 1)
 
 # The ECO stage closed timing and slew on run R8's route, but its held-wire
 # route left corner-to-corner spacing errors beside the held wires that its
