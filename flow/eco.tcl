@@ -41,8 +41,9 @@ proc read_file {file} {
 # ROUNDS
 # A first repair and at most two more while the extracted route still
 # fails. Each round routes its nets in up to four tries: a try whose route
-# or check leaves a marker releases the signal nets beside it, which the
-# next try routes again with the ECO's own.
+# leaves a violation releases the signal nets beside it, which the next
+# try routes again with the ECO's own, and a try whose spliced database
+# fails the check gives the next try a keep-out at each marker.
 file delete -force $build/7_eco.odb $build/7_eco.spef
 set input_odb $build/7_route.odb
 set input_spef $build/7_route.spef
@@ -60,7 +61,7 @@ for {set round 1} {$round <= 3} {incr round} {
         break
     }
     lassign $status - cells nets
-    file delete $eco_dir/round${round}_released.txt
+    file delete $eco_dir/round${round}_released.txt $eco_dir/round${round}_keepouts.txt
     set clean 0
     for {set try 1} {$try <= $max_tries} {incr try} {
         run_session eco_route $round $try
@@ -75,12 +76,12 @@ for {set round 1} {$round <= 3} {incr round} {
         run_session eco_splice $round $try
         run_session eco_check $round $try
         array set check [read_file $eco_dir/round${round}_check_$try.txt]
-        lappend summary "round $round try $try: 0 router violations, $check(markers) markers and            $check(rule) rule spacing violations on the spliced database, $check(released) nets released"
+        lappend summary "round $round try $try: 0 router violations, $check(markers) markers and $check(rule) rule spacing violations on the spliced database, $check(keepouts) keep-outs"
         if {!$check(markers) && !$check(rule)} {
             set clean 1
             break
         }
-        if {!$check(released)} {
+        if {!$check(keepouts)} {
             break
         }
     }
@@ -90,7 +91,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     run_session eco_time $round
     array set splice [read_file $eco_dir/round${round}_splice.txt]
-    lappend summary "round $round: $cells cells changed, $nets nets routed with        [llength [split [string trim [read_file_or_empty $eco_dir/round${round}_released.txt]] \n]] released,        $splice(clock_nets_changed) clock nets with changed wires"
+    lappend summary "round $round: $cells cells changed, $nets nets routed and [llength [split [read_file_or_empty $eco_dir/round${round}_released.txt] \n]] released, $splice(clock_nets_changed) clock nets with changed wires"
     set input_odb $eco_dir/round${round}_final.odb
     set input_spef $eco_dir/round${round}_final.spef
     file rename -force $eco_dir/spliced.odb $input_odb

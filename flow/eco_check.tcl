@@ -52,8 +52,12 @@ if {$plant} {
 
 # ROUTER'S CHECK
 # drt::check_drc on the spliced database, over each routed net's wires and
-# 1 um round them. It reports false markers at its tiles' edges, so only a
-# marker that names a routed net counts.
+# 1 um round them. The scratch session's router already checked the routed
+# nets alone and against each other, so a marker counts when it names a
+# routed net and a held one. The checker also reports markers of held nets
+# alone, and of pairs at its tiles' edges, which sign-off's routing check
+# leaves out (24 in a 16 by 8 um box beside the completion-buffer pair on
+# R8's ECO database).
 proc net_box {rects} {
     set xl 1e12; set yl 1e12; set xh -1e12; set yh -1e12
     foreach rect $rects {
@@ -88,12 +92,15 @@ dict for {name rects} $routed {
             lappend nets $net_name
         }
         set ours 0
+        set others 0
         foreach net_name $nets {
             if {[dict exists $routed $net_name]} {
                 set ours 1
+            } else {
+                set others 1
             }
         }
-        if {$ours} {
+        if {$ours && $others} {
             dict set markers [list $type $layer $box] $nets
         }
     }
@@ -156,40 +163,53 @@ dict for {name rects} $routed {
     }
 }
 
-# NETS TO RELEASE
-# Signal nets that a marker names beside a routed one are routed again
-# with it in the next try; clock, rule and supply nets never are.
-set channel [open [expr {$plant ? "/dev/null" : "$eco_dir/round${round}_released.txt"}] a]
-set released {}
+# KEEP-OUTS
+# Each marker between a routed net and a held one becomes a keep-out for
+# the next try's route, on the marker's layer over its box and 3 nm round
+# it. The router keeps the layer's 18 nm from a blockage, so a new corner
+# stays at least 21 nm from the held corner, against the 20 nm rule.
+# Releasing the held nets instead spread the errors on R8's route: 4
+# markers on try 2, 18 on try 3 with 4 nets released.
+set keepouts {}
 set held {}
 dict for {marker nets} $markers {
+    lassign $marker type layer box
+    set others {}
     foreach net_name $nets {
-        if {[dict exists $routed $net_name] || $net_name in $released || $net_name in $held} {
-            continue
-        }
-        set net [$block findNet $net_name]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"
-                && ![$net isSpecial]} {
-            lappend released $net_name
-            puts $channel $net_name
-        } else {
-            lappend held $net_name
+        if {![dict exists $routed $net_name]} {
+            lappend others $net_name
         }
     }
+    if {![llength $others]} {
+        continue
+    }
+    lappend held {*}$others
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $box -> x0 y0 x1 y1]} {
+        error "cannot read the marker box $box"
+    }
+    set pad 3
+    lappend keepouts [list $layer [expr {round([ord::microns_to_dbu $x0]) - $pad}] [expr {round([ord::microns_to_dbu $y0]) - $pad}] \
+        [expr {round([ord::microns_to_dbu $x1]) + $pad}] [expr {round([ord::microns_to_dbu $y1]) + $pad}]]
 }
-close $channel
+if {!$plant} {
+    set channel [open $eco_dir/round${round}_keepouts.txt a]
+    foreach keepout $keepouts {
+        puts $channel $keepout
+    }
+    close $channel
+}
 
 set lines [list "round $round try $try: [dict size $routed] routed nets checked,\
     [dict size $markers] router markers, [llength $rule_violations] rule spacing violations\
-    against $rule_nets rule nets, [llength $released] nets released"]
+    against $rule_nets rule nets, [llength $keepouts] keep-outs for the next try"]
 dict for {marker nets} $markers {
     lappend lines "  marker [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: $nets"
 }
 foreach line $rule_violations {
     lappend lines "  rule spacing $line"
 }
-foreach net_name $held {
-    lappend lines "  not released (clock, rule or supply): $net_name"
+foreach keepout $keepouts {
+    lappend lines "  keep-out $keepout"
 }
 set channel [open $build/reports/eco_check_${round}_$try.rpt w]
 puts $channel [join $lines \n]
@@ -197,5 +217,5 @@ close $channel
 puts [join $lines \n]
 
 set channel [open $eco_dir/round${round}_check_$try.txt w]
-puts $channel [list markers [dict size $markers] rule [llength $rule_violations] released [llength $released]]
+puts $channel [list markers [dict size $markers] rule [llength $rule_violations] keepouts [llength $keepouts]]
 close $channel

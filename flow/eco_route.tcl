@@ -28,8 +28,8 @@ set block [ord::get_db_block]
 # (M2.S.6, M3.S.6) against special wiring: on run R8 drt::check_drc found
 # the 4 corner spacing errors of the spliced database there and none in
 # this session with the same wires. The check session (eco_check.tcl)
-# therefore checks the spliced database, and the signal nets it names are
-# released and routed again here with the ECO's own. Held wires of a net
+# therefore checks the spliced database, and the next try routes round a
+# keep-out at each of its markers. Held wires of a net
 # with a non-default rule are widened by the rule's extra spacing
 # (hold_as_special), so new wires keep the clock rule's double spacing.
 set channel [open $eco_dir/round${round}_nets.txt]
@@ -70,6 +70,22 @@ foreach net [$block getNets] {
     incr held
 }
 puts "ECO: $held nets held as special wiring, [dict size $eco_nets] nets to route"
+
+# KEEP-OUTS
+# Blockages from the check of an earlier try, one at each corner where a
+# routed wire broke the corner spacing to a held one.
+set keepouts 0
+if {[file exists $eco_dir/round${round}_keepouts.txt]} {
+    set tech [[ord::get_db] getTech]
+    set channel [open $eco_dir/round${round}_keepouts.txt]
+    while {[gets $channel line] >= 0} {
+        lassign $line layer xl yl xh yh
+        odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh
+        incr keepouts
+    }
+    close $channel
+}
+puts "ECO: $keepouts keep-outs from earlier tries"
 
 # ROUTING
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
