@@ -122,11 +122,12 @@ eco-check-bad: $(FLOW_BUILD)/7_eco.odb
 	    && echo "eco-check-bad: the planted wire was found" \
 	    || (echo "eco-check-bad: the planted wire was not found"; exit 1)
 
-# The ECO stage closed timing and slew on run R8's route, but its held-wire
-# route left corner-to-corner spacing errors beside the held wires that its
-# router did not report, so the final stage takes the detailed route unless
-# ECO=1. The stage stops with an error when it cannot close what fails.
-ECO ?= 0
+# The final stage takes the ECO stage's database. The stage leaves none
+# unless every round routed clean, passed its check of the spliced
+# database, and met timing, slew and capacitance with no clock wire
+# changed, so make stops there when it cannot close what fails. ECO=0
+# takes the detailed route instead.
+ECO ?= 1
 FINISH_INPUT = $(if $(filter 1,$(ECO)),7_eco.odb,7_route.odb)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/$(FINISH_INPUT) $(call stamp,flow/finish.tcl scripts/clock_report.tcl) $(FLOW_TCL)
