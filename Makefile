@@ -41,6 +41,7 @@ handoff: gds views
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails; the target fails if any did.
+# The own checks run beside the sign-off run, and their output follows it.
 OWN_CHECKS = check-scan-shift check-reset-x check-bist check-collar check-targets
 
 own-checks:
@@ -51,7 +52,9 @@ own-checks:
 	echo "own checks passed: $(OWN_CHECKS)"
 
 signoff: handoff
-	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	@status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory own-checks > build/own_checks.log 2>&1 & own=$$!; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks.log; \
 	exit $$status

@@ -549,7 +549,9 @@ The layout stages time the functional mode, with ``scan_en`` held at 0. Electric
 Routing
 ~~~~~~~
 
-Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. An ECO stage then repairs what the extracted parasitics of the routed design still show, with every unchanged cell locked, puts the decaps and fillers back into the gaps and routes every net again from a new global route, since an incremental detailed route left violations that it could not clear (run E1 and a trial on R6). In run R7 that reroute lost 75 ps of setup, so the final stage takes the detailed route unless ``ECO=1`` is set. It extracts the routed design in a session of its own and reads that SPEF into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
+Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. The global-route stage loads SS, TT and FF, and repairs hold with margins taken from the estimate's measured loss against extraction: 12 ps on every endpoint, 18 ps at each macro clock pin and 17 ps on the ``miss_data`` input paths (run H2), and 40 ps on scan hops between clock branches (run H1). It reads every incremental route and repairs again while slew or capacitance is left or setup is under 20 ps (run S3).
+
+An ECO stage then repairs only what the extracted route still fails (hold under 3 ps at SS, TT and FF in every mode, slew and capacitance at SS), with every unchanged cell locked. The changed nets are routed in a scratch session in which every other net is held as special wiring, and their wires are spliced into the database. The router checks no corner-to-corner spacing against special wiring, so each splice is checked with the router's checker on the real database, and a marker between a routed and a held wire becomes a keep-out for another try (run E4); held clock-rule wires are widened by their rule's extra spacing in the scratch session. The stage writes no database unless its check, timing, slew and the clock wires pass, and the final stage takes it (``ECO ?= 1``). Extraction runs in a session of its own and its SPEF is read into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
