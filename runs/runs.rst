@@ -318,5 +318,35 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0 (ECO stage: 4 routing and 2 deck spacing errors)
      - 9,342 cells (sign-off) plus macros
      - `R8: hop margin, slew margins and the minimal ECO <r8_hop_margin_slew_eco.rst>`_
+   * - H2
+     - R8's global-route and detailed-route databases timed again at SS, TT and FF, func and bist (no new run)
+     - n/a
+     - n/a
+     - -1.2 at FF extracted on a macro address pin that read +12.6 at global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `H2: hold on the macro inputs and input ports, global route against extraction <h2_macro_input_hold.rst>`_
+   * - S3
+     - R8's databases read for the last slew pins; one global-route trial on R8's tree
+     - +30.1 at global route (trial)
+     - 0
+     - +12.0 at global route (trial)
+     - n/a
+     - none
+     - not routed
+     - not measured
+     - `S3: the last slew pins of run R8, traced to their causes <s3_write_bit_slew.rst>`_
+   * - E4
+     - ECO stage by ``make eco`` on R8's detailed route, then final stage and sign-off on its database
+     - +25.2
+     - 0
+     - +3.0 at TT, +3.4 at FF, +6.8 at SS (stage's extraction)
+     - 5 added by the ECO (3 more swapped to RVT in place)
+     - 0 (12 nets and 1 released)
+     - 0 markers after keep-outs (4 on the try before)
+     - not measured
+     - `E4: an ECO route that is checked against the wires it holds <e4_eco_route_check.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
