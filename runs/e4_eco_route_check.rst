@@ -17,7 +17,7 @@ The four routing markers on E3's database are all the LEF's corner-to-corner spa
    fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (227.95, 2.57)
    fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (227.91, 2.57)
 
-``drt::check_drc`` over two boxes round them (218 to 234 by 0 to 8 um, and 86 to 98 by 96 to 108 um) finds all four on E3's spliced database. The same check in a scratch session built as the stage builds it (the patched DEF, every other net held as special wiring, and the routed nets' wires replayed) finds none of them, nor any other marker in those boxes. The router's corner-spacing check therefore does not see special wiring, and every other check it makes there did not fire either.
+``drt::check_drc`` over two boxes round them (218 to 234 by 0 to 8 um, and 86 to 98 by 96 to 108 um) finds all four on E3's spliced database, with 24 more markers of the checker's own that involve no routed net. The same check in a scratch session built as the stage builds it (the patched DEF, every other net held as special wiring, and the routed nets' wires replayed) reports no marker at all in those boxes. So the checker that the router uses does not report corner spacing between a routed wire and special wiring.
 
 The stage
 ---------
@@ -68,4 +68,14 @@ The sign-off run on this database is recorded below.
 Sign-off on E4's database
 -------------------------
 
-Not yet run when this record was written.
+The final stage then took ``7_eco.odb`` (``make gds ECO=1`` on R8's build folder, final stage at commit d5b5696), and a full sign-off run with its own ``--out`` (at commit 0ca5999, whose pending list is empty) printed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 741 s
+   PASS  routing      6 of 6 items passed, 778 s
+   PASS  electrical   19 of 19 items passed, 309 s
+   PASS  slack        54 of 54 items passed, 312 s
+   SIGNOFF PASS ptw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +25.2 ps at SS (R8: +25.1), hold +1.8 ps at TT, +2.5 ps at FF and +5.8 ps at SS in every mode, port registers 45.9 ps from the mean (R8: 45.7), clock pin slew 34.2 ps, router violations 0, wire length 701,896 um, IR drop 1.87%, power 138.75 mW. The deck's ``drc`` check ran on 90 of the die's 450 windows, as in every run; the corner spacing at the routed nets is judged in full by the ``routing`` check, which reads every wire. The project's own checks were not run on this database. This database is not a release: its earlier stages are R8's, built before the global-route changes of runs H2 and S3.

@@ -339,13 +339,13 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - not measured
      - `S3: the last slew pins of run R8, traced to their causes <s3_write_bit_slew.rst>`_
    * - E4
-     - ECO stage by ``make eco`` on R8's detailed route, then final stage and sign-off on its database
+     - ECO stage by ``make eco`` on R8's detailed route, then final stage and sign-off on its database (SIGNOFF PASS, not a release)
      - +25.2
      - 0
      - +3.0 at TT, +3.4 at FF, +6.8 at SS (stage's extraction)
      - 5 added by the ECO (3 more swapped to RVT in place)
      - 0 (12 nets and 1 released)
-     - 0 markers after keep-outs (4 on the try before)
+     - 0 (sign-off routing and drc pass; 4 markers on the try before the keep-outs)
      - not measured
      - `E4: an ECO route that is checked against the wires it holds <e4_eco_route_check.rst>`_
 
