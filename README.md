@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows the routed layout of run R8 (release 1.2), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r7.png shows run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Release 1.2 is cut and is not signed off.** It is run R8, built from a clean build folder through every stage, GDS, hand-off views for each mode and corner, a full sign-off run with `--record` and the project's own checks, with the final stage on the detailed route. Its stages ran at commits whose stage scripts are the same as those of commit a2a3e84 (runs/r8_hop_margin_slew_eco.rst). Compared with R7, global route gives scan hops between clock branches a 40 ps hold margin (run H1), repairs every net with a 20% slew margin and the collar inputs with 25%, and repeats its repairs once on the new routes (run S2). Sign-off prints `SIGNOFF OPEN ptw (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup passes at every corner (+25.1 ps at SS) and every scan hop passes hold. Still open: hold at -1.2 ps at FF on one BIST address pin of `u_upper_tag_ram_2` and -0.03 ps at TT on the `miss_data[42]` input, and slew on 4 pins of two nets at SS (worst 385.6 ps). The project's own checks all pass. The ECO stage now repairs only what fails and routes only the nets it changed, with every other wire held: on R8 it closed both open items with 13 cells, 12 nets and no clock wire moved, but sign-off found corner-to-corner spacing errors (4 in its routing check, 2 in the DRC deck) where its routed nets pass held wires, so the final stage takes the detailed route (`ECO ?= 0`). Because the release has open items, `signoff run --release` was not run on it. Releases 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists each open item with its figure and cause.
+**Release 1.2 is cut and is not signed off.** It is run R8, built from a clean build folder through every stage, GDS, hand-off views for each mode and corner, a full sign-off run with `--record` and the project's own checks, with the final stage on the detailed route. Its stages ran at commits whose stage scripts are the same as those of commit a2a3e84 (runs/r8_hop_margin_slew_eco.rst). Compared with R7, global route gives scan hops between clock branches a 40 ps hold margin (run H1), repairs every net with a 20% slew margin and the collar inputs with 25%, and repeats its repairs once on the new routes (run S2). Sign-off prints `SIGNOFF OPEN ptw (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup passes at every corner (+25.1 ps at SS) and every scan hop passes hold. Still open: hold at -1.2 ps at FF on one BIST address pin of `u_upper_tag_ram_2` and -0.03 ps at TT on the `miss_data[42]` input, and slew on 4 pins of two nets at SS (worst 385.6 ps). The project's own checks all pass. Release 1.2's final stage took the detailed route, since the ECO stage's route then left corner-to-corner spacing errors beside the wires it held. The ECO stage now checks each splice with the router's checker on the real database and routes round each marker (run E4): run by `make eco` on R8's detailed route it changed 14 cells and no clock wire, and a full sign-off run on its database printed `SIGNOFF PASS ptw: 29 passed` (setup +25.2 ps, hold +1.8 ps at TT). That database is not a release, since its earlier stages predate the global-route changes of runs H2 and S3; the final stage now takes the ECO stage's database (`ECO ?= 1`). Because the release has open items, `signoff run --release` was not run on it. Releases 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists each open item with its figure and cause.
 
 ## Targets and measured results
 
@@ -71,7 +71,8 @@ The project needs the machine's `signoff` command (the sign-off of this project:
 | `make check-lef`, `check-pin-order` | The abstract against the final DEF, and the south pins against the hub's order |
 | `make clock-report` | Insertion delay and spread of both clocks at SS and FF on the extracted route, over all registers, the port registers and the macro clock pins, in build/flow/reports/clock_report.txt |
 | `make integration-figures RUN=...` | The outline, pin, supply and port budget tables of the integration notes (doc/layout_figures.inc, doc/port_budgets.inc), from a build's final database and timing views; `port-budget-table` and `layout-figures` write one each |
-| `make signoff` | Every stage to GDS, then the whole sign-off run and the project's own checks; the final stage takes the detailed route unless `ECO=1` |
+| `make signoff` | Every stage to GDS, then the whole sign-off run with the project's own checks beside it; the final stage takes the ECO stage's database (`ECO=0` takes the detailed route), and `SIGNOFF_ARGS=--record` records the run |
+| `make eco-check-bad` | The ECO check's bad case: a wire planted 1 nm inside a clock rule's spacing on the built ECO database must be found |
 | `make own-checks` | Scan shift simulation, four-state reset simulation, BIST run, collar-path check and targets report on the final netlist and database |
 | `make check-floorplan` | Utilization, keep-outs, pin sides and layers, macro orientation, routing layers and chains of the placed design |
 | `make model` | The two Murphi models of the walk protocol (outside CI) |
