@@ -96,6 +96,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set input_spef $eco_dir/round${round}_final.spef
     file rename -force $eco_dir/spliced.odb $input_odb
     file rename -force $eco_dir/spliced.spef $input_spef
+    if {$splice(clock_nets_changed)} {
+        set result "clock wires changed in round $round"
+        break
+    }
     if {!$splice(failed)} {
         set result passed
         break

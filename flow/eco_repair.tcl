@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set round $::env(ECO_ROUND)
 set eco_dir $build/eco
 set hold_margin 3.0                      ;# ps
+set setup_target 20.0                    ;# ps at SS
 set slew_target 0.9                      ;# of the limit, on resized and buffered nets
 
 # EXTRACTED PARASITICS
@@ -82,18 +83,25 @@ proc timing_summary {title} {
     return [join $lines \n]
 }
 
+proc setup_ends {target} {
+    return [find_timing_paths -path_delay max -corner ss -slack_max [expr {$target * 1e-12}] \
+                -group_path_count 1000 -endpoint_path_count 1]
+}
+
 set holds [hold_endpoints $hold_margin]
 set summary [timing_summary "round $round, before repair"]
 puts $summary
 set electrical [electrical_nets]
-puts "ECO: [dict size $holds] hold endpoints under $hold_margin ps, [llength $electrical] nets over a slew or capacitance limit"
+set setups [llength [setup_ends $setup_target]]
+puts "ECO: [dict size $holds] hold endpoints under $hold_margin ps, [llength $electrical] nets over a slew or capacitance limit,\
+    $setups setup endpoints under $setup_target ps at SS"
 dict for {pin slack} $holds {
     puts [format "ECO: hold %-70s %6.1f ps" $pin $slack]
 }
 foreach net $electrical {
     puts "ECO: electrical $net"
 }
-if {![dict size $holds] && ![llength $electrical]} {
+if {![dict size $holds] && ![llength $electrical] && !$setups} {
     set channel [open $eco_dir/round${round}_status.txt w]
     puts $channel "clean"
     close $channel
@@ -115,6 +123,42 @@ proc cell_state {inst} {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
+}
+
+proc layout_of {master_name} {
+    regsub {_ASAP7_75t_\w+$} $master_name {} base
+    return $base
+}
+
+# SETUP
+# Run R9 lost setup from global route to extraction on the macro address
+# paths (-13.7 ps at SS on u_upper_data_ram_1 addr_in[7]). Endpoints under
+# the target take threshold swaps only (LVT to SLVT), which keep every
+# wire, since the flavours share one layout. They run before new nets
+# are timed on the placement estimate, so that every net keeps its
+# extracted parasitics.
+set setup_swaps 0
+if {$setups} {
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_timing -setup -setup_margin $setup_target -sequence vt_swap -repair_tns 100 -skip_last_gasp \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+            if {[layout_of [dict get $masters $name]] ne [layout_of $master]} {
+                error "setup repair changed the layout of $name ([dict get $masters $name] to $master)"
+            }
+            incr setup_swaps
+            puts "ECO: $name [dict get $masters $name] -> $master for setup"
+        }
+    }
+    puts [format "ECO: %d setup swaps, setup %.1f ps at SS, %d endpoints left under %.0f ps" $setup_swaps \
+        [sta::format_time [sta::worst_slack_cmd max] 3] [llength [setup_ends $setup_target]] $setup_target]
+    set holds [hold_endpoints $hold_margin]
 }
 
 # New and rerouted nets are timed on the placement estimate of load.tcl,
@@ -249,7 +293,7 @@ proc hold_slack {pin} {
     return $slack
 }
 
-set setup_floor [expr {min(0.0, [sta::format_time [sta::worst_slack_cmd max] 3])}]
+set setup_floor [expr {min($setup_target, [sta::format_time [sta::worst_slack_cmd max] 3])}]
 dict for {pin_name slack} $holds {
     set pin [get_pins $pin_name]
     set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
@@ -314,7 +358,7 @@ puts $summary_after
 set channel [open $build/reports/eco_repair_$round.rpt w]
 puts $channel $summary
 puts $channel $summary_after
-puts $channel "threshold swaps $swapped, resized $resized, slew buffers $buffered, hold buffers $hold_buffers"
+puts $channel "threshold swaps $swapped, resized $resized, slew buffers $buffered, hold buffers $hold_buffers, setup swaps $setup_swaps"
 close $channel
 
 # LEGALIZATION
@@ -322,10 +366,6 @@ close $channel
 # E1's new buffers met the pin escapes, and two sites from their
 # neighbours, whose pins an abutting cell blocked in E2.
 remove_fillers
-proc layout_of {master_name} {
-    regsub {_ASAP7_75t_\w+$} $master_name {} base
-    return $base
-}
 
 set changed [dict create]
 set locked {}
