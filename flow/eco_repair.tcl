@@ -125,6 +125,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_state $inst]
 }
 
+proc flavor_master {master_name from to} {
+    if {![regexp "^(.+)_ASAP7_75t_$from\$" $master_name -> base]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    return [$master getName]
+}
+
 proc layout_of {master_name} {
     regsub {_ASAP7_75t_\w+$} $master_name {} base
     return $base
@@ -137,27 +148,63 @@ proc layout_of {master_name} {
 # wire, since the flavours share one layout. They run before new nets
 # are timed on the placement estimate, so that every net keeps its
 # extracted parasitics.
+# repair_timing's own swap stopped with a segmentation fault in the
+# global router's callback here, so each swap is tried with replace_cell:
+# on the worst endpoint's path, the LVT cell whose SLVT flavour gains the
+# most slack is kept, until every endpoint meets the target or no swap
+# gains.
+proc ss_slack {pin} {
+    set path_end [lindex [find_timing_paths -path_delay max -corner ss -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+    return [sta::format_time [$path_end slack] 3]
+}
+
 set setup_swaps 0
-if {$setups} {
-    set masters [dict create]
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+set setup_start [sta::format_time [sta::worst_slack_cmd max] 3]
+for {set step 0} {$setups && $step < 60} {incr step} {
+    set path_end [lindex [setup_ends $setup_target] 0]
+    if {$path_end eq ""} {
+        break
     }
-    repair_timing -setup -setup_margin $setup_target -sequence vt_swap -repair_tns 100 -skip_last_gasp \
-        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
+    set endpoint [$path_end pin]
+    set slack [sta::format_time [$path_end slack] 3]
+    set best ""
+    set best_gain 0.05
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set output [[sta::sta_to_db_pin $pin] getNet]
+        if {[$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]
+                || $output eq "NULL" || [$output getSigType] eq "CLOCK"} {
+            continue
+        }
         set master [[$inst getMaster] getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
-            if {[layout_of [dict get $masters $name]] ne [layout_of $master]} {
-                error "setup repair changed the layout of $name ([dict get $masters $name] to $master)"
-            }
-            incr setup_swaps
-            puts "ECO: $name [dict get $masters $name] -> $master for setup"
+        set faster [flavor_master $master L SL]
+        if {$faster eq ""} {
+            continue
+        }
+        replace_cell [$inst getName] $faster
+        set gain [expr {[ss_slack $endpoint] - $slack}]
+        replace_cell [$inst getName] $master
+        if {$gain > $best_gain} {
+            set best_gain $gain
+            set best [list $inst $master $faster]
         }
     }
-    puts [format "ECO: %d setup swaps, setup %.1f ps at SS, %d endpoints left under %.0f ps" $setup_swaps \
-        [sta::format_time [sta::worst_slack_cmd max] 3] [llength [setup_ends $setup_target]] $setup_target]
+    if {$best eq ""} {
+        puts "ECO: no swap gains on the path to [get_full_name $endpoint]"
+        break
+    }
+    lassign $best inst master faster
+    replace_cell [$inst getName] $faster
+    incr setup_swaps
+    puts [format "ECO: %s %s -> %s for setup, %s at %.1f ps" [$inst getName] $master $faster \
+        [get_full_name $endpoint] [ss_slack $endpoint]]
+}
+if {$setups} {
+    puts [format "ECO: %d setup swaps, setup %.1f to %.1f ps at SS, %d endpoints left under %.0f ps" $setup_swaps \
+        $setup_start [sta::format_time [sta::worst_slack_cmd max] 3] [llength [setup_ends $setup_target]] $setup_target]
     set holds [hold_endpoints $hold_margin]
 }
 
@@ -221,16 +268,6 @@ proc larger_masters {master_name} {
 # failing net's driver first goes to SLVT, and a hold path's buffers go one
 # flavour slower, SLVT to LVT and LVT to RVT. RVT is kept out of every
 # other repair, and is used here only where it keeps the route as it is.
-proc flavor_master {master_name from to} {
-    if {![regexp "^(.+)_ASAP7_75t_$from\$" $master_name -> base]} {
-        return ""
-    }
-    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
-    if {$master eq "NULL"} {
-        return ""
-    }
-    return [$master getName]
-}
 
 set swapped 0
 set resized 0
