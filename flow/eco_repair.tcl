@@ -84,7 +84,7 @@ proc timing_summary {title} {
 }
 
 proc setup_ends {target} {
-    return [find_timing_paths -path_delay max -corner ss -slack_max [expr {$target * 1e-12}] \
+    return [find_timing_paths -path_delay max -corner ss -slack_max $target \
                 -group_path_count 1000 -endpoint_path_count 1]
 }
 
@@ -158,6 +158,9 @@ proc ss_slack {pin} {
     return [sta::format_time [$path_end slack] 3]
 }
 
+# A swap that leaves a hold path through the cell under 10 ps is not
+# taken, since a hold buffer at a macro pin would give the setup back.
+set setup_hold_floor 10.0
 set setup_swaps 0
 set setup_start [sta::format_time [sta::worst_slack_cmd max] 3]
 for {set step 0} {$setups && $step < 60} {incr step} {
@@ -186,8 +189,10 @@ for {set step 0} {$setups && $step < 60} {incr step} {
         }
         replace_cell [$inst getName] $faster
         set gain [expr {[ss_slack $endpoint] - $slack}]
+        set hold_path [lindex [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
+        set hold_after [expr {$hold_path eq "" ? 1e6 : [sta::format_time [$hold_path slack] 3]}]
         replace_cell [$inst getName] $master
-        if {$gain > $best_gain} {
+        if {$gain > $best_gain && $hold_after >= $setup_hold_floor} {
             set best_gain $gain
             set best [list $inst $master $faster]
         }
