@@ -348,5 +348,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0 (sign-off routing and drc pass; 4 markers on the try before the keep-outs)
      - not measured
      - `E4: an ECO route that is checked against the wires it holds <e4_eco_route_check.rst>`_
+   * - R9
+     - sign-off (SIGNOFF OPEN: clocks) after the ECO stage; own checks pass; no release
+     - +22.4 (-13.7 before the ECO stage)
+     - 0
+     - +3.7 at FF, +4.9 at TT, +10.0 at SS (+0.4 at FF before the ECO stage)
+     - 5,246 (761 placement, 4,000 tree, 484 global route, 1 ECO)
+     - none
+     - 0
+     - 9,361 cells (sign-off) plus macros
+     - `R9: global-route hold and slew margins, the checked ECO route <r9_margins_checked_eco.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
