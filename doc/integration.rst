@@ -3,7 +3,7 @@ Wickerel-PTW integration notes
 
 Wickerel-PTW is a flat hard block that sits on the north side of the translation hub, with its south edge abutting the hub. It has one supply, two related clocks, two synchronous resets, and test pins that the chip test controller drives from the north. What each port carries and when is specified in *Wickerel-PTW interface*; how the block is built is in *Wickerel-PTW implementation plan*. This note gives what the chip needs to place, connect, clock, reset, power and test the block.
 
-The block is not signed off. Release 1.0 was built by run R4 on the frozen outline, release 1.1 by run R7, and release 1.2 by run R8, the latest run of the same RTL, whose final stages ran at commit a2a3e84. Every figure below comes from run R8, whose hand-off views are written one for each mode and corner (see `Hand-off views`_). `What is not signed off`_ lists what is still open.
+The block is not signed off. Release 1.0 was built by run R4 on the frozen outline, release 1.1 by run R7, and release 1.2 by run R8, whose final stages ran at commit a2a3e84. Every figure below comes from run R8, the latest release, whose hand-off views are written one for each mode and corner (see `Hand-off views`_). `What is not signed off`_ lists what is still open. A later run of the same RTL, R9, is not a release: it closed R8's hold and slew items but left the port registers 54.0 ps from the mean clock arrival (runs table, run R9).
 
 The outline, pin, supply and port budget tables are generated from a build's final database and timing views by ``make integration-figures RUN=...``, and will be generated again from the release run.
 
