@@ -94,14 +94,25 @@ set macro_hold_margin 18
 set miss_hold_margin 17
 
 proc repair_hold {} {
+    # The register files clock on rclk and wclk, the SRAMs on clk; run R9
+    # took clk alone and missed the register files' four pins.
     set macro_clocks {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macro_clocks [get_pins "[$inst getName]/clk"]
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {[llength $pin] != 1} {
+                    error "no timing pin for [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+                lappend macro_clocks $pin
+            }
         }
     }
-    if {[llength $macro_clocks] != 22} {
-        error "found [llength $macro_clocks] macro clock pins, not 22"
+    if {[llength $macro_clocks] != 24} {
+        error "found [llength $macro_clocks] macro clock pins, not 24"
     }
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin - 12}] $macro_clocks
     set_input_delay {*}[at_mean_arrival clk_core] -min [expr {12 - $::miss_hold_margin}] [get_ports {miss_valid miss_data[*]}]

@@ -45,7 +45,7 @@ Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sig
 | SLVT share | at most 28% | 0.91% (577 of 63,576 cells) | R9, `make check-targets` |
 | Hold buffers | none set | 5,246 added by the stages (761 placement, 4,000 tree, 484 global route, 1 ECO; R8: 5,165); at R6's tree stage 38% of them (1,354 of 3,557) sat on input paths, whose minimum input delay of 0 is the plan's assumption for the hub's minimum clock-to-output (run K1) | R9 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R9's synthesis to the tree stage ran at commit 57d6ae1, global route at ce73369, detailed route at 6ca45f2, and the ECO stage, final stage, sign-off and own checks at 64f0d9c; each later commit leaves the earlier stages' scripts as they were, and the build's content stamps show it. The hand-off views and integration notes are still those of release 1.2 (run R8).
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R9's synthesis to the tree stage ran at commit 57d6ae1, global route at ce73369, detailed route at 6ca45f2, and the ECO stage, final stage, sign-off and own checks at 64f0d9c; each later commit leaves the earlier stages' scripts as they were, and the build's content stamps show it. The hand-off views and integration notes are still those of release 1.2 (run R8). One later change to a flow script has not been run: the global-route stage now gives the 18 ps hold margin to the register files' `rclk` and `wclk` pins too, which R9 missed (R9 record), so a build at a later commit redoes global route and every stage after it.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
