@@ -89,6 +89,6 @@ The global-route stage read the same port-register arrivals on R9 as on R8 (345.
 Known weaknesses
 ----------------
 
-* The global-route stage's macro clock list missed the register files' ``rclk`` and ``wclk`` pins (20 of 24 pins took the 18 ps margin), and its count check took the two unmatched names for pins. No register-file pin came under the ECO stage's 3 ps margin on R9. The stage now lists all 24 and stops on a name it cannot find; that change came after R9 and has not been run.
+* The global-route stage's macro clock list missed the register files' ``rclk`` and ``wclk`` pins (20 of 24 pins took the 18 ps margin), and its count check took the two unmatched names for pins. No register-file pin came under the ECO stage's 3 ps margin on R9. The stage now lists all 24 and stops on a name it cannot find; the new list was read on R9's global-route database (24 pins), but the stage has not been run with it.
 * Setup lost 44.7 ps of WNS from global route to extraction on the macro address paths; the cause was not traced, and the ECO stage's swaps mended it.
 * The ECO stage's setup pass speeds cells with SLVT only; a path that needs sizing or a shorter wire is left to fail the stage.
