@@ -1,7 +1,7 @@
 E4: an ECO route that is checked against the wires it holds
 ===========================================================
 
-Run E3's stage closed run R8's last hold and slew items on R8's detailed route, but sign-off then failed ``routing`` (4 markers) and ``drc`` (``M2.S.6``, ``M3.S.6``) on that database. This run finds which rule the held-wire route skips, changes the stage so that the spliced database is checked and routed again where it fails, and runs the stage with ``make eco`` on a copy of R8's ``7_route.odb`` and ``7_route.spef`` (build folder of its own, stage scripts of commit d5b5696, 8 threads).
+Run E3's stage closed run R8's last hold and slew items on R8's detailed route, but sign-off then failed ``routing`` (4 markers) and ``drc`` (``M2.S.6``, ``M3.S.6``) on that database. This run finds which rule the held-wire route skips, changes the stage so that the spliced database is checked and routed again where it fails, and runs the stage with ``make eco`` on a copy of R8's ``7_route.odb`` and ``7_route.spef`` (build folder of its own, stage scripts of commit d5b5696, 8 threads). Since ``flow/load.tcl`` changed after R8's earlier stages ran, make was told to take the two route files as they were (``-o`` on each), so that only the ECO stage ran.
 
 The rule that the scratch router skips
 --------------------------------------
