@@ -173,6 +173,7 @@ report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_
 
 source $root/scripts/clock_report.tcl
 clock_report "global route" $build/reports/clock_report.txt
+check_port_window "global route" $::clock_report_port_offsets
 
 global_connect
 write_db $build/7_1_groute.odb

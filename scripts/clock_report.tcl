@@ -1,7 +1,6 @@
 proc clock_report {label path} {
     set clocks {clk_core clk_ctrl}
     set macro_clock clk_core
-    set test_ports {scan_en scan_mode scan_in* scan_out*}
     set started [clock milliseconds]
 
     # REGISTER LATENCIES
@@ -47,30 +46,7 @@ proc clock_report {label path} {
         }
     }
 
-    # PORT REGISTERS
-    # A register is on a port path when an input reaches one of its data
-    # pins, or its output reaches an output, through combinational logic.
-    # The trace stops at registers and macros, and the clock and test
-    # ports are left out.
-    set inputs {}
-    set outputs {}
-    foreach {ports side} [list [all_inputs -no_clocks] inputs [all_outputs] outputs] {
-        foreach port $ports {
-            set test 0
-            foreach pattern $test_ports {
-                set test [expr {$test || [string match $pattern [get_full_name $port]]}]
-            }
-            if {!$test} {
-                lappend $side $port
-            }
-        }
-    }
-    set on_port_path {}
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
-        if {[$pin instance] ne "NULL"} {
-            dict set on_port_path [get_full_name [$pin instance]] 1
-        }
-    }
+    set on_port_path [port_register_instances]
 
     # MACRO CLOCK PINS
     # The registers that launch into or capture from a macro clock pin are
@@ -209,6 +185,34 @@ proc clock_report {label path} {
         lappend lines [format "%-13s %-9s %s %5d  %s" $label macro-pin [join $columns] [dict size $neighbours] $pin_name]
     }
 
+    # PORT REGISTERS BY LEAF
+    # Each leaf buffer that clocks port registers, with their offsets from
+    # the clock's mean at every corner, latest first at the first corner.
+    set offsets [port_register_offsets $latencies $on_port_path]
+    foreach name $clocks {
+        set by_leaf [dict create]
+        dict for {pin corner_offsets} [dict get $offsets $name] {
+            dict lappend by_leaf [clock_leaf $pin] $corner_offsets
+        }
+        set leaf_rows {}
+        dict for {leaf members} $by_leaf {
+            set columns {}
+            foreach corner $corners {
+                set values [lmap member $members {dict get $member $corner}]
+                lappend columns [format "%-3s %+7.1f %+7.1f" $corner [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+            }
+            set first_high [tcl::mathfunc::max {*}[lmap member $members {dict get $member [lindex $corners 0]}]]
+            lappend leaf_rows [list $first_high [format "%-13s %-9s %-10s %s %5d  %s" $label $name port-leaf \
+                [join $columns] [llength $members] $leaf]]
+        }
+        lappend lines [format "%-13s %-9s %-10s %s %5s  %s" $label $name port-leaf \
+            [join [lmap corner $corners {format "%-3s %7s %7s" $corner low high}]] regs leaf]
+        foreach row [lsort -real -decreasing -index 0 $leaf_rows] {
+            lappend lines [lindex $row 1]
+        }
+    }
+    set ::clock_report_port_offsets $offsets
+
     # Latest and earliest registers at the first corner, with the cell that
     # drives each clock pin
     set corner [lindex $corners 0]
@@ -232,4 +236,104 @@ proc clock_report {label path} {
     }
     close $file
     puts [format "clock_report: %s in %.1f s" $label [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+
+# PORT REGISTERS
+# A register is on a port path when an input reaches one of its data
+# pins, or its output reaches an output, through combinational logic.
+# The trace stops at registers and macros, and the clock and test ports
+# are left out.
+proc port_register_instances {} {
+    set test_ports {scan_en scan_mode scan_in* scan_out*}
+    set inputs {}
+    set outputs {}
+    foreach {ports side} [list [all_inputs -no_clocks] inputs [all_outputs] outputs] {
+        foreach port $ports {
+            set test 0
+            foreach pattern $test_ports {
+                set test [expr {$test || [string match $pattern [get_full_name $port]]}]
+            }
+            if {!$test} {
+                lappend $side $port
+            }
+        }
+    }
+    set on_port_path {}
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+        if {[$pin instance] ne "NULL"} {
+            dict set on_port_path [get_full_name [$pin instance]] 1
+        }
+    }
+    return $on_port_path
+}
+
+# {clock {pin {corner ps}}}: each port register's offset from the mean of
+# all the clock's registers, from ::clock_arrival::latencies.
+proc port_register_offsets {latencies on_port_path} {
+    set offsets [dict create]
+    dict for {name pins} $latencies {
+        set means [dict create]
+        dict for {pin times} $pins {
+            dict for {corner time} $times {
+                dict lappend means $corner $time
+            }
+        }
+        set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+        dict set offsets $name [dict create]
+        dict for {pin times} $pins {
+            if {[dict exists $on_port_path [get_full_name [$pin instance]]]} {
+                dict set offsets $name $pin [dict map {corner time} $times {expr {1e12 * ($time - [dict get $means $corner])}}]
+            }
+        }
+    }
+    return $offsets
+}
+
+proc clock_leaf {pin} {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    return [expr {$driver eq "NULL" ? "-" : [[$driver getInst] getName]}]
+}
+
+# PORT REGISTER WINDOW
+# Sign-off holds every port register within 50 ps of its clock's mean. On
+# runs R8 and R9 a port register's offset moved from the global route to
+# the extracted route by up to +19.4 ps at SS (+16.9 at FF), the south
+# branch's leaves, and by down to -9.5 ps (-7.8 at FF), east leaves. A
+# global route must therefore hold them between -40 and +30 ps at SS and
+# FF. Other corners are printed only.
+set ::port_register_window {-40.0 30.0}
+
+proc check_port_window {label offsets} {
+    lassign $::port_register_window early late
+    set faults {}
+    dict for {name pins} $offsets {
+        if {![dict size $pins]} {
+            error "check_port_window: no $name port register"
+        }
+        set corners [dict keys [lindex [dict values $pins] 0]]
+        foreach corner $corners {
+            set worst_low {}
+            set worst_high {}
+            dict for {pin corner_offsets} $pins {
+                set offset [dict get $corner_offsets $corner]
+                if {$worst_low eq "" || $offset < [lindex $worst_low 0]} {
+                    set worst_low [list $offset $pin]
+                }
+                if {$worst_high eq "" || $offset > [lindex $worst_high 0]} {
+                    set worst_high [list $offset $pin]
+                }
+            }
+            set status ""
+            if {$corner in {ss ff} && ([lindex $worst_low 0] < $early || [lindex $worst_high 0] > $late)} {
+                set status "  outside $early to +$late"
+                lappend faults "$name $corner"
+            }
+            puts [format "PTW: %s, %s port registers at %s from %+.1f ps (%s) to %+.1f ps (%s)%s" $label $name $corner \
+                [lindex $worst_low 0] [get_full_name [lindex $worst_low 1]] \
+                [lindex $worst_high 0] [get_full_name [lindex $worst_high 1]] $status]
+        }
+    }
+    if {[llength $faults]} {
+        error "check_port_window: $label holds port registers outside $early to +$late ps of the mean at: [join $faults {, }]"
+    }
 }

@@ -48,5 +48,20 @@ switch -- $parasitics {
 }
 
 source $::env(PTW_ROOT)/scripts/clock_report.tcl
+
+# LATE PORT REGISTER
+# The window check's bad case: one port register's clock wire takes 60 ps
+# more than its parasitics give.
+if {[info exists ::env(CLOCK_REPORT_PLANT_LATE)]} {
+    set planted [lindex [lsort [dict keys [port_register_instances]]] 0]
+    set clock_pin [get_pins -of_objects [get_cells $planted] -filter "direction == input && is_clock"]
+    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set_annotated_delay -net -from $driver -to $clock_pin 60
+    puts "clock_report: planted 60 ps on the clock wire of $planted"
+}
+
 file mkdir [file dirname $report_file]
 clock_report $label $report_file
+if {[info exists ::env(CLOCK_REPORT_WINDOW)]} {
+    check_port_window $label $::clock_report_port_offsets
+}
