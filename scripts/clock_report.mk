@@ -27,20 +27,21 @@ clock-report-bad:
 
 # PORT REGISTER WINDOW ON THE GLOBAL ROUTE
 # The global-route stage stops on the same check. The bad case plants
-# 60 ps on one port register's clock wire, which must take it out.
-PORT_WINDOW_RUN = cd $(PTW_ROOT) && CLOCK_REPORT_ODB=$(FLOW_BUILD)/7_1_groute.odb CLOCK_REPORT_PARASITICS=global_routing \
+# four BUFx2 ahead of one port register's clock pin, on placement
+# estimates since their nets have no route, and the check must stop.
+PORT_WINDOW_RUN = CLOCK_REPORT_ODB=$(FLOW_BUILD)/7_1_groute.odb CLOCK_REPORT_PARASITICS=global_routing \
     CLOCK_REPORT_WINDOW=1 CLOCK_REPORT_LABEL='global route'
 
 port-window:
 	mkdir -p $(FLOW_BUILD)/logs
-	$(PORT_WINDOW_RUN) CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/port_window.txt \
+	cd $(PTW_ROOT) && $(PORT_WINDOW_RUN) CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/port_window.txt \
 	    $(CLOCK_REPORT_OPENROAD) scripts/clock_report_db.tcl > $(FLOW_BUILD)/logs/port_window.log 2>&1 \
 	    || (tail -5 $(FLOW_BUILD)/logs/port_window.log; exit 1)
 	grep '^PTW: ' $(FLOW_BUILD)/logs/port_window.log
 
 port-window-bad:
 	mkdir -p $(FLOW_BUILD)/logs
-	! $(PORT_WINDOW_RUN) CLOCK_REPORT_PLANT_LATE=1 CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/port_window_bad.txt \
+	cd $(PTW_ROOT) && ! $(PORT_WINDOW_RUN) CLOCK_REPORT_PARASITICS=placement CLOCK_REPORT_LABEL=planted CLOCK_REPORT_PLANT_LATE=1 CLOCK_REPORT_FILE=$(FLOW_BUILD)/reports/port_window_bad.txt \
 	    $(CLOCK_REPORT_OPENROAD) scripts/clock_report_db.tcl > $(FLOW_BUILD)/logs/port_window_bad.log 2>&1
-	grep -F 'clock_report: planted 60 ps' $(FLOW_BUILD)/logs/port_window_bad.log
-	grep -E 'check_port_window: global route holds port registers outside .* at: clk_core ss' $(FLOW_BUILD)/logs/port_window_bad.log
+	grep -F 'clock_report: planted four BUFx2' $(FLOW_BUILD)/logs/port_window_bad.log
+	grep -E 'check_port_window: planted holds port registers outside .* at: clk_core ss' $(FLOW_BUILD)/logs/port_window_bad.log

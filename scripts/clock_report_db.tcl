@@ -31,6 +31,42 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# LATE PORT REGISTER
+# The window check's bad case: four BUFx2 go in ahead of one port
+# register's clock pin, about 70 ps at SS.
+if {[info exists ::env(CLOCK_REPORT_PLANT_LATE)]} {
+    source $::env(PTW_ROOT)/scripts/clock_report.tcl
+    set port_registers [port_register_instances]
+    set planted ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        set name [string map {\\ ""} [$inst getName]]
+        set clock_pin [$inst findITerm CLK]
+        if {[dict exists $port_registers $name] && [[$inst getMaster] isSequential] && $clock_pin ne "NULL"} {
+            set planted $name
+            break
+        }
+    }
+    if {$planted eq ""} {
+        error "no port register to plant a delay on"
+    }
+    set net [$clock_pin getNet]
+    $net setDoNotTouch 0
+    lassign [$inst getLocation] x y
+    for {set stage 0} {$stage < 4} {incr stage} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] planted_clock_delay_$stage]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set next [odb::dbNet_create $block planted_clock_$stage]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        set net $next
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    puts "clock_report: planted four BUFx2 ahead of the clock pin of $planted"
+}
+
 # PARASITICS
 switch -- $parasitics {
     placement {
@@ -48,17 +84,6 @@ switch -- $parasitics {
 }
 
 source $::env(PTW_ROOT)/scripts/clock_report.tcl
-
-# LATE PORT REGISTER
-# The window check's bad case: one port register's clock wire takes 60 ps
-# more than its parasitics give.
-if {[info exists ::env(CLOCK_REPORT_PLANT_LATE)]} {
-    set planted [lindex [lsort [dict keys [port_register_instances]]] 0]
-    set clock_pin [get_pins -of_objects [get_cells $planted] -filter "direction == input && is_clock"]
-    set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    set_annotated_delay -net -from $driver -to $clock_pin 60
-    puts "clock_report: planted 60 ps on the clock wire of $planted"
-}
 
 file mkdir [file dirname $report_file]
 clock_report $label $report_file
