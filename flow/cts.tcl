@@ -662,102 +662,6 @@ for {set round 0} {$round < 2} {incr round} {
 }
 report_macro_arrivals "after delay" $macro_rows
 
-# PORT REGISTER TRIM
-# The placement estimate does not see where a tree net has to go round a
-# macro. In run R9 the two beat registers in the band under the
-# completion-buffer pair read -12.7 ps from the clk_core mean on it, but
-# +51.3 ps on the global route and +54.0 ps extracted, since their level-5
-# net runs round the pair (56 fF routed, 20 fF estimated) and their leaf
-# took 121 ps instead of 57. Each port register that a global route puts
-# outside the port window is therefore moved to the nearest leaf whose
-# registers all sit within 15 ps of the mean at SS and FF and which has
-# room for it, and the block is routed and read again.
-source $root/scripts/clock_report.tcl
-
-proc leaf_spans {latencies} {
-    set spans [dict create]
-    dict for {pin times} [dict get $latencies clk_core] {
-        dict lappend spans [clock_leaf $pin] $times
-    }
-    set means [dict create]
-    foreach members [dict values $spans] {
-        foreach times $members {
-            dict for {corner time} $times {
-                dict lappend means $corner $time
-            }
-        }
-    }
-    set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-    return [dict map {leaf members} $spans {
-        set worst 0.0
-        foreach times $members {
-            dict for {corner time} $times {
-                if {$corner in {ss ff}} {
-                    set worst [expr {max($worst, 1e12 * abs($time - [dict get $means $corner]))}]
-                }
-            }
-        }
-        list [llength $members] $worst
-    }]
-}
-
-proc port_window_offsets {} {
-    global build
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -congestion_iterations 50
-    estimate_parasitics -global_routing
-    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-    return [list $latencies [port_register_offsets $latencies [port_register_instances]]]
-}
-
-lassign [port_window_offsets] latencies port_offsets
-lassign $::port_register_window early late
-set spans [leaf_spans $latencies]
-set moved 0
-dict for {pin corner_offsets} [dict get $port_offsets clk_core] {
-    set outside 0
-    dict for {corner offset} $corner_offsets {
-        if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
-            set outside 1
-        }
-    }
-    if {!$outside} {
-        continue
-    }
-    set register [sta::sta_to_db_pin $pin]
-    lassign [[$register getInst] getLocation] register_x register_y
-    set nearest ""
-    set best 0
-    dict for {leaf span} $spans {
-        lassign $span count worst
-        if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
-            continue
-        }
-        lassign [[$block findInst $leaf] getLocation] x y
-        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
-    if {$nearest eq ""} {
-        puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
-        continue
-    }
-    set from [clock_leaf $pin]
-    $register disconnect
-    $register connect [[[$block findInst $nearest] findITerm Y] getNet]
-    dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
-    puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
-        [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
-    incr moved
-}
-puts "CTS: $moved port registers moved to another leaf"
-if {$moved} {
-    lassign [port_window_offsets] latencies port_offsets
-}
-check_port_window "tree stage, global route" $port_offsets
-
 # CLOCK NETS KEPT
 # From here on no repair buffers, sizes or reroutes a clock net, and the
 # top nets keep the builder's non-default rule through routing.
@@ -912,6 +816,111 @@ repair_shift_hold 15
 repair_timing -setup -setup_margin 50 -repair_tns 100
 detailed_placement
 check_placement -verbose
+
+# PORT REGISTER TRIM
+# The placement estimate does not see where a tree net has to go round a
+# macro. In run R9 the two beat registers in the band under the
+# completion-buffer pair read -12.7 ps from the clk_core mean on it, but
+# +51.3 ps on the global route and +54.0 ps extracted, since their level-5
+# net runs round the pair (56 fF routed, 20 fF estimated) and their leaf
+# took 121 ps instead of 57. A global route before the repair above read
+# them inside the window (run R10's first tree), so the block is routed
+# after it. Each port register outside the port window is moved to the
+# nearest leaf whose registers all sit within 15 ps of the mean at SS and
+# FF and which has room for it, and the block is routed and read again.
+source $root/scripts/clock_report.tcl
+
+proc leaf_spans {latencies} {
+    set spans [dict create]
+    dict for {pin times} [dict get $latencies clk_core] {
+        dict lappend spans [clock_leaf $pin] $times
+    }
+    set means [dict create]
+    foreach members [dict values $spans] {
+        foreach times $members {
+            dict for {corner time} $times {
+                dict lappend means $corner $time
+            }
+        }
+    }
+    set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    return [dict map {leaf members} $spans {
+        set worst 0.0
+        foreach times $members {
+            dict for {corner time} $times {
+                if {$corner in {ss ff}} {
+                    set worst [expr {max($worst, 1e12 * abs($time - [dict get $means $corner]))}]
+                }
+            }
+        }
+        list [llength $members] $worst
+    }]
+}
+
+proc port_window_offsets {} {
+    global build
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -congestion_iterations 50
+    estimate_parasitics -global_routing
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    return [list $latencies [port_register_offsets $latencies [port_register_instances]]]
+}
+
+lassign [port_window_offsets] latencies port_offsets
+lassign $::port_register_window early late
+set spans [leaf_spans $latencies]
+set moved 0
+dict for {pin corner_offsets} [dict get $port_offsets clk_core] {
+    set outside 0
+    dict for {corner offset} $corner_offsets {
+        if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
+            set outside 1
+        }
+    }
+    if {!$outside} {
+        continue
+    }
+    set register [sta::sta_to_db_pin $pin]
+    lassign [[$register getInst] getLocation] register_x register_y
+    set nearest ""
+    set best 0
+    dict for {leaf span} $spans {
+        lassign $span count worst
+        if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+            continue
+        }
+        lassign [[$block findInst $leaf] getLocation] x y
+        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    if {$nearest eq ""} {
+        puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+        continue
+    }
+    set from [clock_leaf $pin]
+    set from_net [$register getNet]
+    set to_net [[[$block findInst $nearest] findITerm Y] getNet]
+    foreach net [list $from_net $to_net] {
+        $net setDoNotTouch 0
+    }
+    $register disconnect
+    $register connect $to_net
+    foreach net [list $from_net $to_net] {
+        $net setDoNotTouch 1
+    }
+    dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
+    puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
+        [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
+    incr moved
+}
+puts "CTS: $moved port registers moved to another leaf"
+if {$moved} {
+    lassign [port_window_offsets] latencies port_offsets
+}
+check_port_window "tree stage, global route" $port_offsets
 
 # REPORTS
 estimate_parasitics -placement
