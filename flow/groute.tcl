@@ -92,6 +92,7 @@ proc repair_slew_margins {} {
 # functional pass covers BIST mode too.
 set macro_hold_margin 18
 set miss_hold_margin 17
+set setup_uncertainty 30   ;# ptw.sdc, every clock
 
 proc repair_hold {} {
     # The register files clock on rclk and wclk, the SRAMs on clk; run R9
@@ -114,10 +115,17 @@ proc repair_hold {} {
     if {[llength $macro_clocks] != 24} {
         error "found [llength $macro_clocks] macro clock pins, not 24"
     }
+    # A pin's hold uncertainty also takes the place of the clock's setup
+    # uncertainty on that pin, and read_sdc leaves it set: on R9 the macro
+    # inputs were timed without their 30 ps from here to the end of the
+    # stage, and the upper address paths read +33.2 ps for +3.2. The setup
+    # figure is therefore set on the pins too, and both are lifted after.
+    set_clock_uncertainty -setup $::setup_uncertainty $macro_clocks
     set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::macro_hold_margin - 12}] $macro_clocks
     set_input_delay {*}[at_mean_arrival clk_core] -min [expr {12 - $::miss_hold_margin}] [get_ports {miss_valid miss_data[*]}]
     puts "PTW: hold margin $::macro_hold_margin ps on [llength $macro_clocks] macro clock pins, $::miss_hold_margin ps on the miss inputs"
     repair_timing -hold -hold_margin 12
+    unset_clock_uncertainty -setup -hold $macro_clocks
     read_sdc $::flow_sdc
     set_propagated_clock [all_clocks]
     repair_shift_hold 12 40
