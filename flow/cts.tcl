@@ -866,7 +866,97 @@ proc port_window_offsets {} {
     return [list $latencies [port_register_offsets $latencies [port_register_instances]]]
 }
 
+# CLOCK NET SPLIT
+# A tree net that the route sends round a macro can exceed the slew limit
+# at its far loads. On run R10's tree database a global route took
+# clknet_5_21_0_clock_core_east, from west of the completion-buffer pair to
+# five leaves along the band under it, over 349 um (57.8 fF) and reached
+# three leaf inputs at 348 ps against 320 at SS (R9: 253 ps on its global
+# route and 272 extracted, 1.08 times). Loads over 280 ps therefore get a
+# copy of their driver, fed from the driver's own input net and placed
+# among them; in a trial on that route the three leaves then read 19 ps
+# and arrived 127 ps earlier, near the clock's mean. This is done here,
+# since a split inside the global-route stage stopped its repair
+# (EST-0104, inconsistent parasitics state).
+proc split_slow_clock_nets {threshold} {
+    set block [ord::get_db_block]
+    set siblings {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        set input_net [[$driver_inst findITerm A] getNet]
+        if {$input_net eq "NULL" || [llength [$input_net getBTerms]]} {
+            continue
+        }
+        set slow {}
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [expr {1e12 * [sta::time_ui_sta [get_property $pin slew_max_rise]]}]
+            if {$slew > $threshold} {
+                lappend slow [list $load $slew]
+            }
+        }
+        if {![llength $slow] || [llength $slow] == [$net getITermCount] - 1} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach entry $slow {
+            lassign [[[lindex $entry 0] getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $slow]}]
+        set y [expr {$sum_y / [llength $slow]}]
+        set sibling [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_split"]
+        $sibling setLocation $x $y
+        $sibling setPlacementStatus PLACED
+        set sibling_net [odb::dbNet_create $block "[$net getName]_split"]
+        $sibling_net setSigType CLOCK
+        foreach kept [list $net $input_net] {
+            $kept setDoNotTouch 0
+        }
+        [$sibling findITerm A] connect $input_net
+        [$sibling findITerm Y] connect $sibling_net
+        foreach entry $slow {
+            set load [lindex $entry 0]
+            $load disconnect
+            $load connect $sibling_net
+        }
+        foreach kept [list $net $input_net $sibling_net] {
+            $kept setDoNotTouch 1
+        }
+        puts [format "CTS: clock net %s split, %d loads over %.0f ps (worst %.1f) moved to %s at (%.1f, %.1f) um" \
+            [$net getName] [llength $slow] $threshold [tcl::mathfunc::max {*}[lmap entry $slow {lindex $entry 1}]] \
+            [$sibling getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        lappend siblings $sibling
+    }
+    return $siblings
+}
+
 lassign [port_window_offsets] latencies port_offsets
+set siblings [split_slow_clock_nets 280]
+if {[llength $siblings]} {
+    detailed_placement
+    foreach sibling $siblings {
+        $sibling setPlacementStatus FIRM
+    }
+    lassign [port_window_offsets] latencies port_offsets
+}
+puts "CTS: [llength $siblings] clock nets split"
+
 lassign $::port_register_window early late
 set spans [leaf_spans $latencies]
 set moved 0
