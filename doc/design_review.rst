@@ -160,7 +160,7 @@ After runs R3 and R4 the tree stage was rewritten so that the clock and reset pi
      - The stage counts are set once, on the tree stage's own global route. In R4 that route read ``clk_ctrl`` 7 ps from ``clk_core`` and the final database read it 73 ps early, because routing detoured the tree nets. Do-not-touch and fixed buffers do not prevent detours, since the router still moves clock wires under congestion. The flops are not fixed either, so the global-route stage's hold repair and ``detailed_placement`` move some of them and ``-end_incremental`` reroutes their leaf nets. The plan's statement that the incremental route never rips a clock net up is therefore wrong.
      - high
      - Measure the three branch means again after the global-route stage's reroute and adjust the ``BUFx4`` stages there (two nets to reroute per branch, with their do-not-touch lifted for that step). Repeat once in the ECO on extracted parasitics. Drop the claim from the plan.
-     - the project's clock report at global route, ``make check-targets``, runs A1, H1 and R8
+     - the project's clock report at global route, ``make check-targets``, runs A1, H1 and R8; port registers: the port-register window of the tree and global-route stages, ``make port-window``, runs K2 and R10
    * - C3
      - The balance is made at SS only, with ``BUFx4`` stages, while about 37 ps of the east path is wire, which does not scale between corners (on M5, 4 ps of trunk beyond the west branch, 25 ps on the 110 um feed to a root near (162, 53), 8 ps in the larger upper levels). A ``BUFx4`` falls from 27.7 to 16.8 ps from SS to FF, a factor of 0.6, so at FF the west tree arrives about 15 ps before the east tree. ``clk_ctrl`` (76 um of port net, about 11 ps of wire) arrives about 18 ps before the ``clk_core`` mean. The split at x = 51.07 cuts the mouth of the ``u_upper_tag_ram_1`` and ``u_upper_data_ram_1`` channel (x 45.56 to 56.59) in two, and chain 3 crosses it with a bare ``QN`` to ``SI`` hop of about 20 ps clock-to-output at FF against 15 ps of skew, 8 ps of uncertainty and the flop's hold.
      - medium
@@ -191,6 +191,7 @@ What the tree stage does about each row, as run in C1, R6, K1 and R7:
 
 * C1: the registers between the pair's west and east sides go to a tree under the pair and a tree over it, so the east tree starts at the pair's east side. The builder moves each root beside the first buffer of its tree, and in run C1 that took the root over the pair to the middle of the band, so that the trunk climbed the context channel to reach it (the trunk then read 62 ps later on the global route than on placement estimates). That root is put back at the pair's north-west corner after the trees are built.
 * C2: the stage counts are still set in the tree stage only, on its own global route. The project's clock report now gives the branch spread at the tree stage, at global route and on the extracted route, and the plan no longer claims that leaf nets are never rerouted. Run A1 found why the global route reads the clock late: the clock rules double the spacing but not the width, and OpenROAD's estimate takes each layer's capacitance whatever the rule, so the trunk, feed and delay nets read 1.6 times their extracted capacitance. Per-layer figures fitted to the extraction do not close it (47 ps late on R6's route), and no command sets capacitance by rule, so the row stays open. Run H1 measured what the late east branch costs hold between branches: scan hops from east to south lost up to 32.4 ps from global route to extraction, against 12.1 ps inside one branch, so the global-route stage gives hops between branches and chain heads a 40 ps margin (run R8: none under 21.6 ps once extracted). Run H2 measured the same on R8's macro inputs and input ports at SS, TT and FF: up to 17.0 ps lost on a macro address pin and 14.9 ps on the ``miss_data`` paths at FF, mostly the east branch's launch clock arriving earlier once extracted, so the stage loads TT and gives each macro clock pin an 18 ps margin and the ``miss_data`` paths 17 ps.
+  Run K2 read the port registers by leaf on R8 and R9 at the tree stage, on the global route and extracted. One leaf decided both runs: ``clkbuf_leaf_302_clock_core_east``, whose two beat registers sit in the band under the completion-buffer pair, read -12.7 ps from the mean on placement estimates, +51.3 ps on the global route and +45.9 ps (R8) or +54.0 ps (R9) extracted. Its level-5 net routes round the pair once the tree stage's repair has filled the band. From global route to extraction a port register moved by +19.4 to -9.5 ps at SS. The tree stage now routes the block after its repair and moves each port register outside -40 to +30 ps to a leaf near the mean, and the tree and global-route stages stop on a port register outside that window.
 * C3: the balance reads both corners and gives each branch the stage count that brings the larger of its SS and FF offsets from the latest branch lowest. Run K1 counted R6's hold buffers by tree: only 141 of the 3,557 added in the tree stage sit between two trees, and most repair skew inside the east tree at FF and the input paths.
 * C4: each macro clock buffer is fed one level above the nearest leaf that clocks one of the pin's own registers, and ``BUFx4`` stages bring the pin to the middle of those registers' arrivals at SS and FF (run K1). ``make check-targets`` judges the pins on the final database.
 * C5: the channel blockages are cleared like the macros.
