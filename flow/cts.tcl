@@ -957,57 +957,63 @@ if {[llength $siblings]} {
 }
 puts "CTS: [llength $siblings] clock nets split"
 
+# Moving registers changes their old and new leaves' loads, and the
+# route after R10's first trim put four other port registers 1.8 ps over
+# the window, so the trim is repeated on each new route.
 lassign $::port_register_window early late
-set spans [leaf_spans $latencies]
-set moved 0
-dict for {pin corner_offsets} [dict get $port_offsets clk_core] {
-    set outside 0
-    dict for {corner offset} $corner_offsets {
-        if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
-            set outside 1
+for {set pass 0} {$pass < 3} {incr pass} {
+    set spans [leaf_spans $latencies]
+    set moved 0
+    dict for {pin corner_offsets} [dict get $port_offsets clk_core] {
+        set outside 0
+        dict for {corner offset} $corner_offsets {
+            if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
+                set outside 1
+            }
         }
-    }
-    if {!$outside} {
-        continue
-    }
-    set register [sta::sta_to_db_pin $pin]
-    lassign [[$register getInst] getLocation] register_x register_y
-    set nearest ""
-    set best 0
-    dict for {leaf span} $spans {
-        lassign $span count worst
-        if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+        if {!$outside} {
             continue
         }
-        lassign [[$block findInst $leaf] getLocation] x y
-        set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
+        set register [sta::sta_to_db_pin $pin]
+        lassign [[$register getInst] getLocation] register_x register_y
+        set nearest ""
+        set best 0
+        dict for {leaf span} $spans {
+            lassign $span count worst
+            if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+                continue
+            }
+            lassign [[$block findInst $leaf] getLocation] x y
+            set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
         }
+        if {$nearest eq ""} {
+            puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+            continue
+        }
+        set from [clock_leaf $pin]
+        set from_net [$register getNet]
+        set to_net [[[$block findInst $nearest] findITerm Y] getNet]
+        foreach net [list $from_net $to_net] {
+            $net setDoNotTouch 0
+        }
+        $register disconnect
+        $register connect $to_net
+        foreach net [list $from_net $to_net] {
+            $net setDoNotTouch 1
+        }
+        dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
+        puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
+            [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
+        incr moved
     }
-    if {$nearest eq ""} {
-        puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
-        continue
+    puts "CTS: trim pass $pass, $moved port registers moved to another leaf"
+    if {!$moved} {
+        break
     }
-    set from [clock_leaf $pin]
-    set from_net [$register getNet]
-    set to_net [[[$block findInst $nearest] findITerm Y] getNet]
-    foreach net [list $from_net $to_net] {
-        $net setDoNotTouch 0
-    }
-    $register disconnect
-    $register connect $to_net
-    foreach net [list $from_net $to_net] {
-        $net setDoNotTouch 1
-    }
-    dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
-    puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
-        [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
-    incr moved
-}
-puts "CTS: $moved port registers moved to another leaf"
-if {$moved} {
     lassign [port_window_offsets] latencies port_offsets
 }
 check_port_window "tree stage, global route" $port_offsets
