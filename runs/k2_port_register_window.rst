@@ -68,7 +68,7 @@ The south branch's leaves all move about +19 ps, since the global route reads th
 Change
 ------
 
-A port register must sit between -40 and +30 ps of its clock's mean at SS and FF on a global route, which leaves the largest movements above as margin against sign-off's 50 ps. The tree stage routes the block after its timing repair, moves each port register outside that window to the nearest leaf whose registers all lie within 15 ps of the mean at both corners and which clocks fewer than 22 registers, and routes and reads the block again. The tree stage and the global-route stage stop when a port register is still outside the window, and print the earliest and latest port register of each clock at each corner. The first version read the global route before the repair and found every port register inside (run R10's first tree, -35.6 to +24.0 ps): the repair's buffers in the band under the pair are what send the level-5 net round it.
+A port register must sit between -40 and +30 ps of its clock's mean at SS and FF on a global route, which leaves the largest movements above as margin against sign-off's 50 ps. The tree stage routes the block after its timing repair, moves each port register outside that window to the nearest leaf whose registers all lie within 15 ps of the mean at both corners and which clocks fewer than 22 registers, and routes and reads the block again, up to three times (on R10's tree the route after a first trim put ``u_host_read.queue_tail_q[0]`` at +31.8 ps, and the stage stopped, since the trim then ran once). The tree stage and the global-route stage stop when a port register is still outside the window, and print the earliest and latest port register of each clock at each corner. The first version read the global route before the repair and found every port register inside (run R10's first tree, -35.6 to +24.0 ps): the repair's buffers in the band under the pair are what send the level-5 net round it.
 
 On R9's tree database, in a scratch session with the stage's code, the two beat registers moved to ``clkbuf_leaf_311_clock_core_east``, 22 um away, and the port registers read -32.8 to +22.1 ps at SS and -18.9 to +20.3 ps at FF.
 

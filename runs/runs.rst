@@ -358,5 +358,25 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0
      - 9,361 cells (sign-off) plus macros
      - `R9: global-route hold and slew margins, the checked ECO route <r9_margins_checked_eco.rst>`_
+   * - X1
+     - R9's global-route and detailed-route databases, worst macro address paths traced stage by stage at SS; one global-route trial of the fix on R9's tree
+     - +3.2 at global route with the 30 ps restored (stage read +33.2); -13.7 extracted; trial +31.0 (worst address endpoint +37.9)
+     - 0
+     - +12.0 at global route (trial)
+     - 520 at global route (trial)
+     - none
+     - not routed
+     - n/a
+     - `X1: setup on the upper macro address paths, global route against extraction <x1_macro_address_setup.rst>`_
+   * - K2
+     - R8's and R9's tree, global-route and extracted databases, port registers by leaf; the tree stage's split and trim in scratch sessions on R9's and R10's trees
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `K2: port registers by leaf, and the port-register window <k2_port_register_window.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
