@@ -379,4 +379,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - n/a
      - `K2: port registers by leaf, and the port-register window <k2_port_register_window.rst>`_
 
+   * - R10
+     - detailed route and extraction (ECO stage started, no sign-off); clean build with the port-register window, the clock net split and the macro setup uncertainty
+     - +31.5 at global route; -6.6 extracted before the ECO stage (two macro address pins)
+     - 0
+     - +12.0 at global route
+     - 536 at global route (350, 178, 8)
+     - none
+     - 0 (router)
+     - not measured
+     - `R10: port registers held by the tree stage, the macro setup uncertainty kept <r10_port_window_split.rst>`_
+
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.

@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows the routed layout of run R9 (after its ECO stage), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r8.png shows run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Release 1.2 (run R8) is the latest release and is not signed off; release 1.3 is not cut.** Run R9 built the frozen RTL from a clean build folder through every stage, the ECO stage included, with GDS, hand-off views, a full sign-off run with `--record` and the project's own checks (runs/r9_margins_checked_eco.rst). Its ECO stage and later steps ran at commit 64f0d9c, and its earlier stages at commits whose stage scripts are the same. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. R8's hold and slew items are closed: before its ECO stage R9 had no hold miss at any corner and no slew or capacitance violation (global route now loads TT and gives the macro clock pins and the miss inputs margins from run H2, and reads every incremental route, run S3), and the ECO stage took one hold endpoint and swapped six cells to SLVT for setup. Open is the port-register clock offset: 54.0 ps at SS on 2 of 1,996 registers against the 50 ps limit (R8: 45.7 ps), from the detailed route of the latest leaf beside the completion-buffer pair. Since R9 gives away that figure, which R8 held, no release is cut from it. The ECO stage's route is now checked on the real database and routed again round each marker (run E4); on R8's detailed route its database passed a full sign-off run (`SIGNOFF PASS ptw: 29 passed`), but that database is not a release, since its earlier stages predate the global-route changes. The project's own checks pass on R9. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists the open item with its figure and cause.
+**Release 1.2 (run R8) is the latest release and is not signed off; release 1.3 is not cut.** Run R10 (runs/r10_port_window_split.rst) took a clean build to its detailed route and extraction with the tree stage's port-register window and clock net split (run K2) and the global-route stage's corrected macro setup uncertainty (run X1): before its ECO stage the extracted route holds every port register within 35.6 ps of the mean at SS and 17.5 ps at FF (limit 50), but it did not reach sign-off in this round, so the figures below stay R9's. Run R9 built the frozen RTL from a clean build folder through every stage, the ECO stage included, with GDS, hand-off views, a full sign-off run with `--record` and the project's own checks (runs/r9_margins_checked_eco.rst). Its ECO stage and later steps ran at commit 64f0d9c, and its earlier stages at commits whose stage scripts are the same. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. R8's hold and slew items are closed: before its ECO stage R9 had no hold miss at any corner and no slew or capacitance violation (global route now loads TT and gives the macro clock pins and the miss inputs margins from run H2, and reads every incremental route, run S3), and the ECO stage took one hold endpoint and swapped six cells to SLVT for setup. Open is the port-register clock offset: 54.0 ps at SS on 2 of 1,996 registers against the 50 ps limit (R8: 45.7 ps), from the detailed route of the latest leaf beside the completion-buffer pair. Since R9 gives away that figure, which R8 held, no release is cut from it. The ECO stage's route is now checked on the real database and routed again round each marker (run E4); on R8's detailed route its database passed a full sign-off run (`SIGNOFF PASS ptw: 29 passed`), but that database is not a release, since its earlier stages predate the global-route changes. The project's own checks pass on R9. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists the open item with its figure and cause.
 
 ## Targets and measured results
 
@@ -25,7 +25,7 @@ Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sig
 | Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | +22.4 ps (before the ECO stage -13.7 ps on two macro address pins; R8: +25.1 ps) | R9 |
 | Hold WNS, every mode | not negative | +3.7 ps at FF, +4.9 ps at TT, +10.0 ps at SS; before the ECO stage +0.4 ps, no miss (R8: -1.2 ps at FF) | R9 |
 | Shift mode setup | not negative | +4.70 ns at SS | R9 |
-| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | **54.0 ps, 2 of 1,996 registers over (open)**; R8: 45.7 ps | R9 |
+| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | **54.0 ps, 2 of 1,996 registers over (open)**; R8: 45.7 ps; R10's extracted route before its ECO stage, not signed off: 35.6 ps | R9, R10 |
 | Clock pin slew | 60 ps at TT | 35.4 ps | R9 |
 | Slew and capacitance | Liberty limits | none over at SS, TT or FF, before and after the ECO stage (R8: 4 pins at SS) | R9 |
 | Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R9 |
@@ -35,7 +35,7 @@ Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sig
 | South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R9, `make check-targets` |
 | Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 700,905 um | R9 |
 | Scan chains | 16, lengths within 3% | 16 chains; the shift simulation passes (11,744 bits) | R9, `make check-scan-shift` |
-| DRC, LVS, routing | clean | pass, no router violation | R9 |
+| DRC, LVS, routing | clean | pass, no router violation; the DRC deck ran on 90 of the die's 450 windows, as the sign-off command does for a die of this size, and the routing check reads every wire | R9 |
 | ECO route checked against held wires | no marker, no clock wire changed | 0 markers, 0 of 690 clock nets changed (R9); on R8's route 4 markers, then 0 after keep-outs, and sign-off PASS on that database | R9, E4 |
 | LEF abstract and pin order against the final DEF | agree | pass | R9, `make handoff`, `make check-lef`, `make check-pin-order` |
 | BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles | R9, `make check-bist` |
@@ -45,7 +45,7 @@ Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sig
 | SLVT share | at most 28% | 0.91% (577 of 63,576 cells) | R9, `make check-targets` |
 | Hold buffers | none set | 5,246 added by the stages (761 placement, 4,000 tree, 484 global route, 1 ECO; R8: 5,165); at R6's tree stage 38% of them (1,354 of 3,557) sat on input paths, whose minimum input delay of 0 is the plan's assumption for the hub's minimum clock-to-output (run K1) | R9 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R9's synthesis to the tree stage ran at commit 57d6ae1, global route at ce73369, detailed route at 6ca45f2, and the ECO stage, final stage, sign-off and own checks at 64f0d9c; each later commit leaves the earlier stages' scripts as they were, and the build's content stamps show it. The hand-off views and integration notes are still those of release 1.2 (run R8). One later change to a flow script has not been run: the global-route stage now gives the 18 ps hold margin to the register files' `rclk` and `wclk` pins too, which R9 missed (R9 record), so a build at a later commit redoes global route and every stage after it.
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R9's synthesis to the tree stage ran at commit 57d6ae1, global route at ce73369, detailed route at 6ca45f2, and the ECO stage, final stage, sign-off and own checks at 64f0d9c; each later commit leaves the earlier stages' scripts as they were, and the build's content stamps show it. The hand-off views and integration notes are still those of release 1.2 (run R8). Later changes to the tree and global-route stages (the register files' `rclk` and `wclk` pins in the hold margin, the macro pins' setup uncertainty, the port-register window and the clock net split) ran in R10 up to extraction only, so a build at a later commit redoes the tree stage and every stage after it.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
@@ -71,6 +71,7 @@ The project needs the machine's `signoff` command (the sign-off of this project:
 | `make handoff` | GDS, final netlist, SPEF at SS and FF, the SDC of each mode, LEF abstract, a timing view of each mode (func, shift, bist) at SS and FF, the untimed ports and the pin order, collected in build/flow/handoff/, and fails unless the abstract and the pin order pass their checks |
 | `make check-lef`, `check-pin-order` | The abstract against the final DEF, and the south pins against the hub's order |
 | `make clock-report` | Insertion delay and spread of both clocks at SS and FF on the extracted route, over all registers, the port registers and the macro clock pins, in build/flow/reports/clock_report.txt |
+| `make port-window` | The port-register window check (-40 to +30 ps of the clock's mean at SS and FF) on the global-route database, as the global-route stage makes it; `make port-window-bad` plants a late port register and must stop |
 | `make integration-figures RUN=...` | The outline, pin, supply and port budget tables of the integration notes (doc/layout_figures.inc, doc/port_budgets.inc), from a build's final database and timing views; `port-budget-table` and `layout-figures` write one each |
 | `make signoff` | Every stage to GDS, then the whole sign-off run with the project's own checks beside it; the final stage takes the ECO stage's database (`ECO=0` takes the detailed route), and `SIGNOFF_ARGS=--record` records the run |
 | `make eco-check-bad` | The ECO check's bad case: a wire planted 1 nm inside a clock rule's spacing on the built ECO database must be found |
