@@ -307,3 +307,8 @@ Scripts
    scripts/path_compare.py <folder>/estimate_on_extracted_paths.txt <folder>/extracted_worst.txt [--stages N]
    scripts/path_compare.py ... --rc <folder>/estimate.spef <run>/7_route.spef <folder>/groute_length.txt <folder>/droute_length.txt
    PC_ODB=<run>/6_cts.odb openroad -exit scripts/uncertainty_check.tcl
+
+In run R10
+----------
+
+Run R10 built the block with the change. Its global-route stage read the address paths with their 30 ps, and its second round repaired setup to +31.5 ps. Extracted, before the ECO stage, the two ``addr_in[7]`` pins of ``u_upper_data_ram_0`` and ``_1`` read -6.6 and -4.6 ps against +38.4 and +34.5 ps on the estimate, a loss of 45.0 and 39.1 ps, of which 34.5 and 33.8 ps is data wire (R9: 14.4 ps on the first). The global route therefore still does not see this loss within the 15 ps aimed at, and its cause in R10 was not traced. The ECO stage's SLVT swaps remain the mend.
