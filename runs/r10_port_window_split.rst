@@ -111,6 +111,25 @@ Setup on the macro address paths, by ``scripts/path_compare.tcl`` (run X1) on th
 
 The global-route stage now sees these paths with their uncertainty, but extraction still takes 39 to 45 ps from the two worst, most of it in the data wires (R9: 14.4 ps on the same path). The cause of the larger wire loss was not traced in this round. The ECO stage's threshold swaps are the mend.
 
+ECO stage
+---------
+
+``make eco`` at fc63c9c, 8 threads, 32 minutes: before it the extraction read setup -6.6 ps at SS (the two address pins above) and hold +2.0 ps at FF, +6.3 at TT and +10.3 at SS in every mode.
+
+.. code-block:: text
+
+   round 1 try 1: 0 router violations, 0 markers and 0 rule spacing violations on the spliced database, 0 keep-outs
+   round 1: 9 cells changed, 2 nets routed and 0 released, 0 clock nets with changed wires
+   result: passed
+   func ss max wns 20.6 tns 0.0
+   func ss min wns 10.3 tns 0.0
+   func tt min wns 6.3 tns 0.0
+   func ff min wns 3.1 tns 0.0
+
+Setup after the ECO stage is +20.6 ps at SS (R9: +22.4), and hold +3.1 ps at FF, +6.3 at TT and +10.3 at SS, the same in shift and bist mode.
+
+The final stage (``make final``) then read the port registers at 35.6 ps from the mean at SS and 18.5 ps at FF on the ECO stage's extraction (``reports/clock_report.txt``), and ``make check-targets`` passed (4 passed, 0 failed). GDS, hand-off views and sign-off were not run.
+
 Attempts
 --------
 
@@ -122,6 +141,6 @@ Attempts
 Known weaknesses
 ----------------
 
-* The split brought the capture registers under the completion-buffer pair nearer the mean (the latest register +42.2 ps from it extracted, against +90.3 ps on R9), but the macro clock buffers had been set for their old arrivals: ``u_cbuf_ram_0`` ``clk`` reads 11.4 ps after its registers' latest arrival at SS and 11.5 ps at FF on the extracted route (13.9 ps at global route). ``make check-targets`` was not run on R10; it holds each macro pin inside its registers' arrivals and is expected to fail on this pin. The macro clock delay should be set after the split.
-* R10 did not reach its ECO stage's end, the final stage, hand-off or sign-off in this round, so no figure in the README's table comes from it.
+* The split brought the capture registers under the completion-buffer pair nearer the mean (the latest register +42.2 ps from it extracted, against +90.3 ps on R9), after the macro clock buffers had been set for their old arrivals. The clock report reads ``u_cbuf_ram_0`` ``clk`` 11.4 ps after the latest of its registers at SS and 11.5 ps at FF on the extracted route. ``make check-targets`` on the final database passes (4 of 4, macro clock pins within their registers' arrivals at SS and FF), so the two scripts disagree on this pin; the cause was not read. The macro clock delay step should still run after the split.
+* R10 did not reach GDS, hand-off or sign-off in this round, so no figure in the README's table comes from it, and the project's other own checks were not run on it.
 * The window's margin comes from two runs (R8 and R9) of one floorplan.

@@ -380,13 +380,13 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - `K2: port registers by leaf, and the port-register window <k2_port_register_window.rst>`_
 
    * - R10
-     - detailed route and extraction (ECO stage started, no sign-off); clean build with the port-register window, the clock net split and the macro setup uncertainty
-     - +31.5 at global route; -6.6 extracted before the ECO stage (two macro address pins)
+     - ECO stage and final stage (no GDS or sign-off); clean build with the port-register window, the clock net split and the macro setup uncertainty; port registers 35.6 ps at SS extracted
+     - +20.6 after the ECO stage (-6.6 before it, two macro address pins; +31.5 at global route)
      - 0
-     - +12.0 at global route
-     - 536 at global route (350, 178, 8)
+     - +3.1 at FF, +6.3 at TT, +10.3 at SS after the ECO stage
+     - 536 at global route (350, 178, 8), plus the ECO stage's (9 cells changed)
      - none
-     - 0 (router)
+     - 0 (router and ECO check)
      - not measured
      - `R10: port registers held by the tree stage, the macro setup uncertainty kept <r10_port_window_split.rst>`_
 

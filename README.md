@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows the routed layout of run R9 (after its ECO stage), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r8.png shows run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Release 1.2 (run R8) is the latest release and is not signed off; release 1.3 is not cut.** Run R10 (runs/r10_port_window_split.rst) took a clean build to its detailed route and extraction with the tree stage's port-register window and clock net split (run K2) and the global-route stage's corrected macro setup uncertainty (run X1): before its ECO stage the extracted route holds every port register within 35.6 ps of the mean at SS and 17.5 ps at FF (limit 50), but it did not reach sign-off in this round, so the figures below stay R9's. Run R9 built the frozen RTL from a clean build folder through every stage, the ECO stage included, with GDS, hand-off views, a full sign-off run with `--record` and the project's own checks (runs/r9_margins_checked_eco.rst). Its ECO stage and later steps ran at commit 64f0d9c, and its earlier stages at commits whose stage scripts are the same. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. R8's hold and slew items are closed: before its ECO stage R9 had no hold miss at any corner and no slew or capacitance violation (global route now loads TT and gives the macro clock pins and the miss inputs margins from run H2, and reads every incremental route, run S3), and the ECO stage took one hold endpoint and swapped six cells to SLVT for setup. Open is the port-register clock offset: 54.0 ps at SS on 2 of 1,996 registers against the 50 ps limit (R8: 45.7 ps), from the detailed route of the latest leaf beside the completion-buffer pair. Since R9 gives away that figure, which R8 held, no release is cut from it. The ECO stage's route is now checked on the real database and routed again round each marker (run E4); on R8's detailed route its database passed a full sign-off run (`SIGNOFF PASS ptw: 29 passed`), but that database is not a release, since its earlier stages predate the global-route changes. The project's own checks pass on R9. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists the open item with its figure and cause.
+**Release 1.2 (run R8) is the latest release and is not signed off; release 1.3 is not cut.** Run R10 (runs/r10_port_window_split.rst) took a clean build to its detailed route and extraction with the tree stage's port-register window and clock net split (run K2) and the global-route stage's corrected macro setup uncertainty (run X1): after its ECO stage (setup +20.6 ps at SS, hold +3.1 ps at FF) the extracted route holds every port register within 35.6 ps of the mean at SS and 18.5 ps at FF (limit 50), and `make check-targets` passes on its final database, but it did not reach GDS or sign-off in this round, so the figures below stay R9's. Run R9 built the frozen RTL from a clean build folder through every stage, the ECO stage included, with GDS, hand-off views, a full sign-off run with `--record` and the project's own checks (runs/r9_margins_checked_eco.rst). Its ECO stage and later steps ran at commit 64f0d9c, and its earlier stages at commits whose stage scripts are the same. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. R8's hold and slew items are closed: before its ECO stage R9 had no hold miss at any corner and no slew or capacitance violation (global route now loads TT and gives the macro clock pins and the miss inputs margins from run H2, and reads every incremental route, run S3), and the ECO stage took one hold endpoint and swapped six cells to SLVT for setup. Open is the port-register clock offset: 54.0 ps at SS on 2 of 1,996 registers against the 50 ps limit (R8: 45.7 ps), from the detailed route of the latest leaf beside the completion-buffer pair. Since R9 gives away that figure, which R8 held, no release is cut from it. The ECO stage's route is now checked on the real database and routed again round each marker (run E4); on R8's detailed route its database passed a full sign-off run (`SIGNOFF PASS ptw: 29 passed`), but that database is not a release, since its earlier stages predate the global-route changes. The project's own checks pass on R9. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists the open item with its figure and cause.
 
 ## Targets and measured results
 
@@ -25,7 +25,7 @@ Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sig
 | Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | +22.4 ps (before the ECO stage -13.7 ps on two macro address pins; R8: +25.1 ps) | R9 |
 | Hold WNS, every mode | not negative | +3.7 ps at FF, +4.9 ps at TT, +10.0 ps at SS; before the ECO stage +0.4 ps, no miss (R8: -1.2 ps at FF) | R9 |
 | Shift mode setup | not negative | +4.70 ns at SS | R9 |
-| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | **54.0 ps, 2 of 1,996 registers over (open)**; R8: 45.7 ps; R10's extracted route before its ECO stage, not signed off: 35.6 ps | R9, R10 |
+| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | **54.0 ps, 2 of 1,996 registers over (open)**; R8: 45.7 ps; R10's extracted route after its ECO stage, not signed off: 35.6 ps | R9, R10 |
 | Clock pin slew | 60 ps at TT | 35.4 ps | R9 |
 | Slew and capacitance | Liberty limits | none over at SS, TT or FF, before and after the ECO stage (R8: 4 pins at SS) | R9 |
 | Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R9 |
