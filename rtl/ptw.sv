@@ -79,6 +79,8 @@ module ptw #(
   logic         loaded;
   logic         intake_open;
   logic         bist_running;
+  logic         core_bist_done;
+  logic         core_bist_fail;
   logic [21:0]  bist_fail_map;
   logic [15:0]  bist_cycles;
   logic [703:0] bist_sig;
@@ -149,8 +151,8 @@ module ptw #(
     .loaded          (loaded),
     .intake_open     (intake_open),
     .bist_running    (bist_running),
-    .bist_done       (bist_done),
-    .bist_fail       (bist_fail),
+    .bist_done       (core_bist_done),
+    .bist_fail       (core_bist_fail),
     .bist_fail_map   (bist_fail_map),
     .bist_cycles     (bist_cycles),
     .bist_sig        (bist_sig),
@@ -199,6 +201,8 @@ module ptw #(
     .s_axil_rdata    (s_axil_rdata),
     .s_axil_rresp    (s_axil_rresp),
     .bist_start      (bist_start),
+    .bist_done_pin   (bist_done),
+    .bist_fail_pin   (bist_fail),
     .cmd_req         (cmd_req),
     .cmd_op          (cmd_op),
     .cmd_region      (cmd_region),
@@ -210,8 +214,8 @@ module ptw #(
     .loaded          (loaded),
     .intake_open     (intake_open),
     .bist_running    (bist_running),
-    .bist_done       (bist_done),
-    .bist_fail       (bist_fail),
+    .bist_done       (core_bist_done),
+    .bist_fail       (core_bist_fail),
     .bist_fail_map   (bist_fail_map),
     .bist_cycles     (bist_cycles),
     .bist_sig        (bist_sig),

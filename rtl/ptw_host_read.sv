@@ -189,8 +189,10 @@ module ptw_host_read #(
     rready_q <= rst_n;
   end
 
+  // A beat taken while the walk state is cleared still reaches the stray
+  // count, so the boundary register and stray flag reset only with rst_n.
   always_ff @(posedge clk) begin
-    if (reset_state) begin
+    if (!rst_n) begin
       beat_valid_q <= 1'b0;
     end else begin
       beat_valid_q <= m_axi_rvalid && rready_q;
@@ -273,7 +275,7 @@ module ptw_host_read #(
   logic stray_q;
 
   always_ff @(posedge clk) begin
-    if (reset_state) begin
+    if (!rst_n) begin
       stray_q <= 1'b0;
     end else begin
       stray_q <= beat_valid_q && !busy[beat_id_q];

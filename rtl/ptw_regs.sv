@@ -24,6 +24,8 @@ module ptw_regs #(
   output logic [1:0] s_axil_rresp,
 
   input  logic bist_start,
+  output logic bist_done_pin,
+  output logic bist_fail_pin,
 
   output logic cmd_req,
   output logic [2:0] cmd_op,
@@ -173,14 +175,23 @@ module ptw_regs #(
 
   assign start_edge = start_sample & ~start_last;
 
+  // BIST RESULT PINS
+  // Taken from the core on every control edge, in reset too, so the pins
+  // change only on clk_ctrl and keep the core's values through rst_ctrl_n.
+  always_ff @(posedge clk) begin
+    bist_done_pin <= bist_done;
+    bist_fail_pin <= bist_fail;
+  end
+
   // COMMAND HANDSHAKE
   // A command is busy from its write until the core acknowledges it. Its
   // request is raised only when the core shows neither busy nor acknowledge,
   // so after a control reset a new command waits in cmd_pending while the
-  // core finishes the command that the reset cut off. Once the core has
-  // shown loaded settings, a LOAD is reissued on its own after a core reset
-  // clears the core's copies. The flag is taken from loaded rather than from
-  // an acknowledge, so a control reset alone does not lose it.
+  // core finishes the command that the reset cut off. A LOAD taken since the
+  // last control reset is reissued on its own once a core reset has cleared
+  // the core's copies, with the settings that the registers hold then.
+  // A bist_start edge that finds a command busy waits in start_held and
+  // starts the memory test when the block is free.
   logic settings_programmed;
   logic reload_due;
   logic status_busy;
@@ -190,6 +201,8 @@ module ptw_regs #(
   logic cmd_write;
   logic cmd_known;
   logic cmd_taken;
+  logic start_request;
+  logic start_held;
   logic start_taken;
   logic accepted;
   logic cmd_overrun;
@@ -203,9 +216,10 @@ module ptw_regs #(
   assign cmd_write = write_go & write_addr == ADDR_CMD & write_strb[0];
   assign cmd_known = write_data[2:0] >= ptw_pkg::CMD_LOAD && write_data[2:0] <= ptw_pkg::CMD_BIST;
   assign cmd_taken = ~status_busy & cmd_write & cmd_known;
-  assign start_taken = ~status_busy & start_edge & ~cmd_taken;
+  assign start_request = start_edge | start_held;
+  assign start_taken = ~status_busy & start_request & ~cmd_taken;
   assign accepted = cmd_taken | start_taken;
-  assign overrun_set = (status_busy & cmd_write) | (start_edge & ~start_taken);
+  assign overrun_set = status_busy & cmd_write;
   assign overrun_clear = write_go & write_addr == ADDR_STATUS & write_strb[1] & write_data[8];
 
   always_ff @(posedge clk) begin
@@ -213,6 +227,7 @@ module ptw_regs #(
       cmd_req <= 1'b0;
       cmd_pending <= 1'b0;
       settings_programmed <= 1'b0;
+      start_held <= 1'b0;
       cmd_overrun <= 1'b0;
     end else begin
       if (cmd_req && cmd_ack) begin
@@ -225,9 +240,10 @@ module ptw_regs #(
       end else if (raise) begin
         cmd_pending <= 1'b0;
       end
-      if (loaded) begin
+      if (cmd_taken && write_data[2:0] == ptw_pkg::CMD_LOAD) begin
         settings_programmed <= 1'b1;
       end
+      start_held <= start_request & ~start_taken;
       if (overrun_set) begin
         cmd_overrun <= 1'b1;
       end else if (overrun_clear) begin

@@ -85,7 +85,6 @@ input_ns = [0.0, 0.5]
 
 # NORTH EDGE, BIST
 # Timed on clk_ctrl like the register port; the budgets are the project's own.
-# The results leave from clk_core flops, so their output budget is 0.5 ns.
 [[timing.port]]
 name = ["bist_start"]
 modes = ["func", "bist"]
@@ -94,7 +93,7 @@ input_ns = [0.0, 1.0]
 [[timing.port]]
 name = ["bist_done", "bist_fail"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 1.0]
 
 # NORTH EDGE, SCAN OUTSIDE SHIFT
 # Nothing samples the scan pins outside shift mode; they keep a budget on
@@ -129,7 +128,7 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = ["bist_done", "bist_fail"]
 modes = ["shift"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["rst_core_n"]
