@@ -28,7 +28,7 @@ The two clocks are related, so nothing between them is synchronized. Each reset 
 
 After ``rst_core_n`` rises, the init sweep clears every valid bit of the context cache and of both walk-cache levels in 256 cycles. ``miss_ready`` then rises only when the core's settings have been loaded by a LOAD command (see `Commands`_). If software had already loaded settings before the core reset, the control side reissues LOAD by itself, so software does nothing. At power-up ``miss_ready`` stays low until software writes the settings and issues LOAD.
 
-``rst_ctrl_n`` resets the register port, the register values (``CTX_BASE``, ``AXI_ATTR``) and the control side of the command handshake. The walker goes on with its own copies of the settings, so live walks and new misses are translated as before. A command that the core is running when ``rst_ctrl_n`` falls is completed but not acknowledged, and the next command starts only when the core is idle again. While ``rst_ctrl_n`` is low the register port accepts nothing: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in every cycle in which it is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first ``clk_ctrl`` edge at which it is low. ``bist_start`` is ignored. ``bist_done`` and ``bist_fail`` come from the core and keep their values.
+``rst_ctrl_n`` resets the register port, the register values (``CTX_BASE``, ``AXI_ATTR``) and the control side of the command handshake. The walker goes on with its own copies of the settings, so live walks and new misses are translated as before. A command that the core is running when ``rst_ctrl_n`` falls is completed but not acknowledged, and the next command starts only when the core is idle again. While ``rst_ctrl_n`` is low the register port accepts nothing: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in every cycle in which it is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first ``clk_ctrl`` edge at which it is low. ``bist_start`` is ignored, and a ``bist_start`` level that is high when ``rst_ctrl_n`` rises is not a rising edge. ``bist_done`` and ``bist_fail`` come from the core and keep their values.
 
 A register access offered in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is taken, at the latest one cycle later. A miss offered in the first cycle after ``rst_core_n`` rises waits, because ``miss_ready`` stays low for the init sweep and until the settings are loaded. It is then taken and answered.
 
@@ -291,7 +291,7 @@ A walk of virtual address ``va`` in region ``r`` reads, in order:
 1. The context at ``CTX_BASE + 16 * r``, unless cached. If ``valid`` is 0 the fault is REGION_INVALID. If ``levels3`` is 1 and ``va[47:39]`` is not 0, the fault is RANGE.
 2. Level 4 (four-level regions only): ``root + 8 * va[47:39]``, giving the level-3 table.
 3. Level 3: ``table + 8 * va[38:30]``, giving the level-2 table. The upper walk-cache level keeps this pointer, keyed by region and ``va[47:30]``, so steps 2 and 3 are skipped on an upper hit.
-4. Level 2: ``table + 8 * va[29:21]``. In a 2 MB region this is the leaf. In a 4 KB region it gives the level-1 table, which the lower level keeps, keyed by region and ``va[47:21]``.
+4. Level 2: ``table + 8 * va[29:21]``. In a 2 MB region this is the leaf. In a 4 KB region it gives the level-1 table, which the lower level keeps, keyed by region and ``va[47:21]``. A lower-level hit is used only together with an upper hit.
 5. Level 1 (4 KB regions only): ``table + 8 * va[20:12]``, the leaf.
 
 An entry with ``present`` 0 ends the walk with NOT_PRESENT. Every read is of the whole 64-byte line that holds the entry or context (``ARLEN`` 1, ``ARSIZE`` 5, INCR, ``m_axi_araddr`` = byte address with bits 5:0 cleared and bits 63:52 zero).
@@ -321,26 +321,26 @@ A fill writes the way that already holds its key, else an invalid way, else a wa
 Host read port
 --------------
 
-The read ID is the index of the walk that issues it, so at most ``WALKS`` reads are outstanding and each ID has at most one. ``m_axi_arvalid`` stays high with the request unchanged until ``m_axi_arready``. ``m_axi_rready`` is high whenever ``rst_core_n`` is high: the block never stalls R. Beats of different IDs may interleave. A line is complete at the beat with ``RLAST`` set. It is good when it had exactly two beats, both with ``RRESP`` OKAY. A beat for an ID with no read outstanding is dropped and counted in ``STRAY_BEATS``.
+The read ID is the index of the walk that issues it, so at most ``WALKS`` reads are outstanding and each ID has at most one. ``m_axi_arvalid`` stays high with the request unchanged until ``m_axi_arready``. ``m_axi_rready`` is high from the first ``clk_core`` edge that samples ``rst_core_n`` high, so the block never stalls R. Beats of different IDs may interleave. A line is complete at the beat with ``RLAST`` set. It is good when it had exactly two beats, both with ``RRESP`` OKAY. A beat for an ID with no read outstanding is dropped and counted in ``STRAY_BEATS``.
 
 Walk sharing and ordering
 -------------------------
 
 Misses can meet on one walk, one cache set or one host line. The outcomes are fixed as follows.
 
-* Joins. A miss that needs host reads above the leaf shares the walk already doing them. A miss joins a live walk of its region when the walk is fetching the region's context, or when the walk reads the upper levels for the same 1 GB span (2 MB regions, key region and ``va[47:30]``) or for the same 2 MB span (4 KB regions, key region and ``va[47:21]``). Misses still in the lookup pipeline count as walks for this. A miss that hits both cache levels, or hits the upper level of a 2 MB region, never joins. So a burst of misses to one cold span issues one read of each level above the leaf, and each miss issues its own leaf read.
-* A joined miss is answered from its own leaf read, after its walk has filled the cache. If the walk ends with a fault before it fills, each joined miss is walked again on its own.
+* Joins. A miss that needs host reads above the leaf shares the walk already doing them. A miss joins a live walk of its region when the walk is fetching the region's context, or when the walk reads the upper levels for the same 1 GB span (2 MB regions, key region and ``va[47:30]``) or for the same 2 MB span (4 KB regions, key region and ``va[47:21]``). Misses still in the lookup pipeline count as walks for this. A miss that hits both cache levels, or hits the upper level of a 2 MB region, never joins. So a burst of misses to one cold span issues one read of each level above the leaf, unless a FLUSH, INVALIDATE or BIST waits, and each miss issues its own leaf read.
+* A joined miss is answered from its own leaf read, after its walk has filled the cache. If the walk ends with a fault before it fills, or ends without a fill while a command waits, each joined miss is walked again on its own.
 * Fills. A walk that reads a level-3 or level-2 pointer writes it into the cache. Two walks that fill the same key leave it in one way, and a later lookup hits it once.
 * Responses are returned in any order. Two misses with the same region and page give the same translation.
-* Capacity. A miss is accepted only when a walk entry and a waiter slot are free for it, so ``miss_ready`` can fall under load. Joined misses that are ready to run again go ahead of new misses. No miss waits on another miss forever.
-* FLUSH, INVALIDATE and BIST stop intake (``miss_ready`` low), then wait until the block is idle: no miss in the intake or the lookup pipeline, no walk, no waiter, no fill queued or between its tag read and its write, no read outstanding and no response waiting. Every miss accepted before that point is answered. Walks that end while a FLUSH or INVALIDATE waits do not fill the cache. Only then does the command clear or test the memories. Misses accepted after the command ends see none of the cleared entries.
+* Capacity. A miss enters the lookup only when a walk entry and a waiter slot are free for it. Up to two more accepted misses wait in the intake, and ``miss_ready`` falls. ``miss_ready`` also falls while reads wait for ``m_axi_arready``. Joined misses that are ready to run again go ahead of new misses. No miss waits on another miss forever.
+* FLUSH, INVALIDATE and BIST stop intake (``miss_ready`` low), then wait until the block is idle: no miss in the intake or the lookup pipeline, no walk, no waiter, no fill queued or between its tag read and its write, no read outstanding and no response waiting. Every miss accepted before that point is answered. Walks that end while a FLUSH, INVALIDATE or BIST waits do not fill the cache. Only then does the command clear or test the memories. Misses accepted after the command ends see none of the cleared entries.
 * A miss accepted before a FLUSH or INVALIDATE may be translated with entries cached before it. A miss accepted after the command reports done is translated only from host memory and entries read after the command.
 
 Performance
 -----------
 
 * One miss can be accepted in every cycle.
-* A miss whose context and both cache levels hit, with no other traffic, has ``m_axi_arvalid`` high for its leaf read at the 5th ``clk_core`` edge after the edge that accepted it. The requirement is 7.
+* For a miss whose context and both cache levels hit, with no other traffic, ``m_axi_arvalid`` of its leaf read is first sampled high at the 5th ``clk_core`` edge after the edge that accepted the miss. The requirement is 7.
 * With the 192-cycle host latency of the testbench and misses that hit both levels, the block issues at least 250 leaf reads per 1,000 cycles.
 
 Registers
@@ -520,7 +520,7 @@ In the table, RO fields ignore writes, WO fields read 0, and a W1C field is clea
      - RO
      - 0
      - core
-     - ``clk_core`` cycles from the core taking the BIST command to done
+     - ``clk_core`` cycles from the core taking the BIST command to done, wraps at 2^16
    * - 0x040 + 4i
      - ``BIST_SIG[i]``
      - 31:0
@@ -560,7 +560,7 @@ In the table, RO fields ignore writes, WO fields read 0, and a W1C field is clea
      - RO
      - 0
      - core
-     - Reads issued on AR
+     - Reads taken on AR (counted at the handshake)
    * - 0x110
      - ``FAULTS``
      - 31:0
@@ -580,7 +580,7 @@ In the table, RO fields ignore writes, WO fields read 0, and a W1C field is clea
 
 Writes that meet on one register are resolved as follows.
 
-* A ``CMD`` write is taken only with ``s_axil_wstrb[0]`` set. A ``region`` byte whose strobe is clear is taken as 0.
+* A ``CMD`` write is taken only with ``s_axil_wstrb[0]`` set. A ``CMD`` write without ``s_axil_wstrb[0]`` is ignored and never sets ``cmd_overrun``. A ``region`` byte whose strobe is clear is taken as 0.
 * A ``CMD`` write whose ``op`` is not 1 to 4 is ignored. It sets ``cmd_overrun`` only when ``cmd_busy`` is 1, as every ``CMD`` write does then.
 * ``cmd_overrun`` is cleared by a write with ``s_axil_wstrb[1]`` set and bit 8 set.
 * When a ``CMD`` write and a rising edge on ``bist_start`` are taken in the same ``clk_ctrl`` cycle, the write starts its command and the edge is dropped and sets ``cmd_overrun``.
@@ -616,7 +616,7 @@ Inside the block, the command crosses to the core by a level request and an ackn
 Memory test
 -----------
 
-The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid background and once with a checkerboard. For background ``D0`` and its inverse ``D1``, the elements are: ascending write ``D0``; ascending read ``D0``, write ``D1``; ascending read ``D1``, write ``D0``; descending read ``D0``, write ``D1``; descending read ``D1``, write ``D0``; ascending read ``D0``. Each read and each write takes one cycle. All macros step through addresses 0 to 255 together, and a macro with fewer words takes part only at its own addresses. The solid background ``D0`` is all zeros. The checkerboard ``D0`` has bit ``b`` of the word at address ``a`` equal to ``b[0] XOR a[0]``. The march takes 5,120 cycles. A run started on an idle block, with the sweep after it, takes under 5,500 cycles. On a busy block the quiesce before the march adds the time to finish the live walks: about 1,300 cycles for a cold four-level walk with waiters at the testbench's host latency, against the 20,000 allowed for the whole run.
+The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid background and once with a checkerboard. For background ``D0`` and its inverse ``D1``, the elements are: ascending write ``D0``; ascending read ``D0``, write ``D1``; ascending read ``D1``, write ``D0``; descending read ``D0``, write ``D1``; descending read ``D1``, write ``D0``; ascending read ``D0``. Each read and each write takes one cycle. All macros step through addresses 0 to 255 together, and a macro with fewer words takes part only at its own addresses. The solid background ``D0`` is all zeros. The checkerboard ``D0`` has bit ``b`` of the word at address ``a`` equal to ``b[0] XOR a[0]``. The march takes 5,120 cycles. A run started on an idle block, with the sweep after it, takes under 5,500 cycles. On a busy block the quiesce before the march adds the time to answer every accepted miss. Misses joined to a walk that ends while the command waits walk again on their own, so a burst of misses to one cold span lengthens the quiesce. With 120 misses joined to one cold walk in a four-level 4 KB region with nothing cached, at the testbench's 192-cycle host latency, the quiesce takes about 3,200 to 4,000 cycles and ``bist_done`` rises 8,600 to 9,400 cycles after the ``CMD`` write (``BIST_CYCLES`` 8,617 to 9,394), within the 20,000 allowed for the whole run.
 
 Each macro has a fail bit, set by any read that differs from the expected word, and a 32-bit signature. The signature starts at 0 and takes every read word of the run in order. A word of ``n`` 32-bit slices enters as ``n`` symbols in the read's cycle, highest slice first: for ``s`` from ``n - 1`` down to 0, ``sig = {sig[30:0], 0} XOR (sig[31] ? 0x0040_0007 : 0) XOR word[32s+31:32s]``. This is a one-stage multiple-input signature register over GF(2^32) with the primitive polynomial x^32 + x^22 + x^2 + x + 1, as in "On the Use of an Algebraic Signature Analyzer for Mixed-Signal Systems Testing", section 2, and its aliasing is about 2^-32. Entering the slices one by one, rather than XORing them first, keeps the equal slices of the test words from cancelling, so a good wide macro does not share its signature with one that reads all zeros.
 

@@ -88,15 +88,15 @@ The pipeline takes one lookup per cycle. Edge E0 is the edge at which the miss i
    * - E3
      - Tag compare of 4 ways in each level, data of the hit way, decoded context, combined rights.
    * - E4
-     - Next action (leaf read, upper read, context read, fault or join). Walk entry allocated or waiter slot taken.
+     - Next action (leaf read, upper read, context read, fault or join). Walk entry allocated or waiter slot taken. The leaf read of a double hit, offered from the E3 result, in the AR output register (``m_axi_arvalid``) when the issue port is free.
    * - E5
-     - AR request in the AR output register (``m_axi_arvalid``). Append of a joined miss written to both register files.
+     - AR request of a read chosen at E4 in the AR output register. Append of a joined miss written to both register files. The host first samples ``m_axi_arvalid`` of a double hit's leaf read.
 
 Each cycle the E0 to E1 slot goes to one source, in this order: a fill (tag read or write), a replayed waiter, a new miss. A new miss that loses the slot stays in the intake register, and ``miss_ready`` falls so that the skid entry catches the one miss that may follow.
 
 Each merge comparator gives three matches of the miss against one walk: region, region with VA[47:30] (1 GB span), and region with VA[47:21] (2 MB span). Bypass comparators do the same against the misses in E1 to E3, which have no walk entry yet, and their matches are moved to the walk that such a miss allocates at E4. The vectors are carried unchanged to E4, where the join is decided together with the miss's own lookup result.
 
-AR requests from E4 have priority at the issue port of the host read engine. A next-level read from the walk engine waits when it meets one, and a request is held per walk while ``m_axi_arready`` is low, so the pipeline does not stall on AR.
+AR requests from E4 have priority at the issue port of the host read engine, and a next-level read from the walk engine waits when it meets one. The leaf read of a double hit is offered from the E3 result and goes only when nothing else wants the port. Reads from E4 that cannot go at once wait in a five-entry AR queue, and the AR output register holds its request while ``m_axi_arready`` is low. A miss is admitted to the lookup only while that queue has room for the reads of every lookup in E1 to E4 as well, so AR back-pressure closes the intake and never stalls the pipeline. With ``m_axi_arready`` held low the intake stops after ten misses and ``miss_ready`` falls.
 
 Walks and walk sharing
 ----------------------
@@ -108,7 +108,7 @@ A walk entry is allocated at E4 for each miss that does not join. Its valid and 
 
 The upper level keeps the level-2 table pointer of a 1 GB span and the lower level keeps the level-1 table pointer of a 2 MB span in a 4 KB region. In a 2 MB region the level-2 entry is the leaf, so an upper hit goes straight to the leaf read. The region context cache holds one word per region (512 regions in two banks split by region bit 0), so a context fill needs no way choice.
 
-The host read port never stalls R. ``m_axi_rready`` is high whenever ``rst_core_n`` is high, and each ID owns one completion slot. A beat for an ID with no read outstanding is dropped and counted. The beat count of an ID restarts at RLAST.
+The host read port never stalls R. ``m_axi_rready`` is high from the first ``clk_core`` edge that samples ``rst_core_n`` high, and each ID owns one completion slot. A beat for an ID with no read outstanding is dropped and counted. The beat count of an ID restarts at RLAST.
 
 Joins
 ~~~~~
@@ -123,7 +123,7 @@ Joins
 Release and replay
 ~~~~~~~~~~~~~~~~~~
 
-A walk stops being joinable when its leaf data arrives or it faults. Three cycles later, when any join decided at E4 has landed, the head of its waiter list moves to the replay queue and the walk entry is freed. The replay queue holds list heads and needs at most one entry per waiter slot (128 of 7 bits). A replayed waiter reads its word from the waiter list one cycle ahead, takes the E0 slot ahead of new misses, and is looked up again. After a normal walk it hits both levels and issues its own leaf read. After a fault it walks again on its own, and it may join another replayed waiter's walk.
+A walk stops being joinable when its leaf data arrives or it faults. Three cycles later, when any join decided at E4 has landed, the head of its waiter list moves to the replay queue and the walk entry is freed. The replay queue holds list heads and needs at most one entry per waiter slot (128 of 7 bits). A replayed waiter reads its word from the waiter list one cycle ahead, takes the E0 slot ahead of new misses, and is looked up again. After a normal walk it hits both levels and issues its own leaf read. After a fault, or after a walk that ended without a fill because a command was waiting, it walks again on its own, and it may join another replayed waiter's walk.
 
 Admission credits
 ~~~~~~~~~~~~~~~~~
@@ -138,7 +138,7 @@ A walk-cache fill takes two slots of the single-port macros. Its tag read runs d
 Commands and quiesce
 ~~~~~~~~~~~~~~~~~~~~
 
-LOAD copies the settings into the core and does not wait. FLUSH, INVALIDATE and BIST close the intake and wait for one idle condition, described under `Decisions from the protocol models and the second review`_. Walks that end while a FLUSH or INVALIDATE waits do not fill. FLUSH then clears every valid bit in 256 cycles, and INVALIDATE reads and rewrites each of the 256 sets in two slots, 512 cycles. BIST runs the march, resets the walk state, the waiter-list pointers, the replay queue and the completion state, and ends with the init sweep.
+LOAD copies the settings into the core and does not wait. FLUSH, INVALIDATE and BIST close the intake and wait for one idle condition, described under `Decisions from the protocol models and the second review`_. Walks that end while a FLUSH, INVALIDATE or BIST waits do not fill, and their waiters walk again on their own. FLUSH then clears every valid bit in 256 cycles, and INVALIDATE reads and rewrites each of the 256 sets in two slots, 512 cycles. BIST runs the march, resets the walk state, the waiter-list pointers, the replay queue and the completion state, and ends with the init sweep.
 
 Memories
 --------
@@ -497,7 +497,7 @@ The 192 cycles alone would give 250 at 48 walks, and the 11 cycles around the ho
 Double-hit latency
 ~~~~~~~~~~~~~~~~~~
 
-A miss that hits its context and both levels is accepted at E0 and has its leaf AR in the AR output register at E5, 5 edges later, against the required 7. The two spare edges are kept as margin and are not spent on BIST or test logic. The testbench reports the worst uncontended case as ``double_hit_cycles``.
+A miss that hits its context and both levels is accepted at E0. With no other traffic its leaf read enters the AR output register at E4, and the host first samples ``m_axi_arvalid`` high at E5, 5 edges after acceptance, against the required 7. The two spare edges are kept as margin and are not spent on BIST or test logic. The testbench reports the worst uncontended case as ``double_hit_cycles``.
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -520,7 +520,7 @@ BIST length
 
 March C- has ten operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0). All 22 macros step through 256 addresses together, once for each of two backgrounds, so the march takes 2 x 10 x 256 = 5,120 cycles. The init sweep adds 256, for 5,376.
 
-``BIST_CYCLES`` also counts the quiesce, which waits for the live walks and their waiters. The longest ordinary case is a cold walk in a four-level region with 4 KB pages (context, then levels 4 to 1) followed by the leaf reads of its waiters, six host reads in a row or about 6 x 203 = 1,218 cycles at the testbench's host latency. The worst run is therefore near 6,600 cycles against the 20,000 allowed, and from an idle block it is near 5,400. The testbench reports ``bist_cycles``.
+``BIST_CYCLES`` also counts the quiesce, which waits until every accepted miss has been answered. A cold walk in a four-level region with 4 KB pages (context, levels 4 to 1, then the leaf) is six host reads in a row, about 6 x 203 = 1,218 cycles at the testbench's host latency. Walks that end while BIST waits do not fill, so every miss joined to one walks again on its own, and a burst to one cold span ahead of the command can make the quiesce about three times as long. With 120 misses joined to one cold walk of a four-level 4 KB region with nothing cached, the quiesce took about 3,200 to 4,000 cycles and the whole run 8,617 to 9,394 (``BIST_CYCLES``), against the 20,000 allowed. From an idle block the run is near 5,400. The testbench reports ``bist_cycles``.
 
 Scan chains
 ~~~~~~~~~~~
