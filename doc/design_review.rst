@@ -75,7 +75,7 @@ The plan was reviewed before design work began, by reviewers who had no part in 
    * - R1
      - A core reset alone cleared the core's copy of the context base. The intake reopened after the sweep, and the first miss read its context at base 0.
      - high
-     - ``miss_ready`` stays low until LOAD has reloaded the settings. The control side reissues LOAD by itself when settings were programmed.
+     - ``miss_ready`` stays low until LOAD has reloaded the settings. The control side reissues LOAD by itself only when software has issued LOAD since the last ``rst_ctrl_n``, and it loads what the registers hold then.
      - ``+test=resets``, ``make model``
    * - R2
      - Replayed waiters needed walk entries that finished walks still held. With the table full and waiters on every walk, no entry was ever freed.

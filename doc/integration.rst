@@ -102,7 +102,7 @@ Resets
 Both resets are active low and synchronous to their own clock, and the block has no reset synchronizer, so the chip's reset controller must assert and release each one on its own clock. Either may be asserted alone or together with the other, at any time, and they may be released in either order.
 
 * ``rst_core_n`` discards every miss that the block has accepted, without a response, so the hub must drop its outstanding tags when it resets the block. The host read port takes ``rst_core_n`` as its ``ARESETn``.
-* After ``rst_core_n`` rises, ``miss_ready`` stays low for the 256-cycle init sweep and until the settings are loaded. If software had loaded them before the reset, the block reloads them by itself.
+* After ``rst_core_n`` rises, ``miss_ready`` stays low for the 256-cycle init sweep and until the settings are loaded. If software has issued LOAD since the last ``rst_ctrl_n``, the block reloads the values that the registers hold by itself. After ``rst_ctrl_n`` software must write the settings and issue LOAD again.
 * At power-up, software writes ``CTX_BASE_LO``, ``CTX_BASE_HI`` and ``AXI_ATTR`` and issues LOAD before the hub sends its first miss.
 * ``rst_ctrl_n`` alone stops the register port and leaves the walker running.
 
@@ -176,10 +176,10 @@ The chip test controller drives the north pins.
      - 16 chains of 646 and 647 flops, shifted at 100 MHz with both clocks at 10 ns, 6.5 us a load. Each pin has a 4 ns budget. ``scan_out`` is 0 while ``scan_en`` is 0.
    * - ``bist_start``
      - functional clocks
-     - A rising edge sampled on ``clk_ctrl`` starts the memory test of all 22 macros, as a write of BIST to ``CMD`` does. Budget 1.0 ns on ``clk_ctrl``.
+     - A rising edge sampled on ``clk_ctrl`` starts the memory test of all 22 macros, as a write of BIST to ``CMD`` does. The pin can be raised at any time. An edge that comes while a command runs is held, and the test starts once that command has finished, so no edge is lost unless ``rst_ctrl_n`` is asserted while it waits. Budget 1.0 ns on ``clk_ctrl``.
    * - ``bist_done``, ``bist_fail``
      - functional clocks
-     - ``bist_done`` rises when the run ends, and ``bist_fail`` is valid while it is high. Budget 0.5 ns on ``clk_ctrl``, since they leave ``clk_core`` flops.
+     - Both leave ``clk_ctrl`` flops. ``bist_done`` rises at the first ``clk_ctrl`` edge after the run ends, and ``bist_fail`` is valid whenever it is high. Budget 1.0 ns on ``clk_ctrl``, like the register port.
 
 The test runs at 1.0 GHz and ends within 20,000 ``clk_core`` cycles of the command (5,389 from an idle block in the testbench). The per-macro fail map and signatures are read over the register port, as *Wickerel-PTW interface*, section Running the memory test, describes. No ATPG patterns are delivered.
 

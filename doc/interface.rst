@@ -26,9 +26,9 @@ The two clocks are related, so nothing between them is synchronized. Each reset 
 
 ``rst_core_n`` resets the miss intake, the lookup pipeline, all walks and waiters, the host read engine, the response path, the BIST controller and its results, the event counters and the core's copies of the settings. The host read port shares this reset, as ``ARESETn`` does, so the host must end every outstanding read when it sees it. No read is outstanding after a core reset. ``miss_ready`` and ``m_axi_rready`` are low in every cycle in which ``rst_core_n`` is low, so no miss or beat is taken at the edge that resets the logic behind it. ``rsp_valid`` and ``m_axi_arvalid`` are low from the first ``clk_core`` edge at which ``rst_core_n`` is low. The register port keeps working, and ``STATUS.loaded`` reads 0.
 
-After ``rst_core_n`` rises, the init sweep clears every valid bit of the context cache and of both walk-cache levels in 256 cycles. ``miss_ready`` then rises only when the core's settings have been loaded by a LOAD command (see `Commands`_). If software had already loaded settings before the core reset, the control side reissues LOAD by itself, so software does nothing. At power-up ``miss_ready`` stays low until software writes the settings and issues LOAD.
+After ``rst_core_n`` rises, the init sweep clears every valid bit of the context cache and of both walk-cache levels in 256 cycles. ``miss_ready`` then rises only when the core's settings have been loaded by a LOAD command (see `Commands`_). If software has issued LOAD since the last ``rst_ctrl_n``, the control side reissues LOAD by itself, so software does nothing. The reissued LOAD loads what ``CTX_BASE`` and ``AXI_ATTR`` hold at that time. Otherwise, as at power-up, ``STATUS.loaded`` and ``STATUS.cmd_busy`` stay 0 and ``miss_ready`` stays low until software writes the settings and issues LOAD. Settings that were written but not loaded since the last ``rst_ctrl_n`` are not loaded by a core reset.
 
-``rst_ctrl_n`` resets the register port, the register values (``CTX_BASE``, ``AXI_ATTR``) and the control side of the command handshake. The walker goes on with its own copies of the settings, so live walks and new misses are translated as before. A command that the core is running when ``rst_ctrl_n`` falls is completed but not acknowledged, and the next command starts only when the core is idle again. While ``rst_ctrl_n`` is low the register port accepts nothing: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in every cycle in which it is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first ``clk_ctrl`` edge at which it is low. ``bist_start`` is ignored, and a ``bist_start`` level that is high when ``rst_ctrl_n`` rises is not a rising edge. ``bist_done`` and ``bist_fail`` come from the core and keep their values.
+``rst_ctrl_n`` resets the register port, the register values (``CTX_BASE``, ``AXI_ATTR``) and the control side of the command handshake. It also clears the record that software has issued LOAD, so a core reset after it leaves ``miss_ready`` low until software writes the settings and issues LOAD again. The walker goes on with its own copies of the settings, so live walks and new misses are translated as before. A command that the core is running when ``rst_ctrl_n`` falls is completed but not acknowledged, and the next command starts only when the core is idle again. While ``rst_ctrl_n`` is low the register port accepts nothing: ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low in every cycle in which it is low, and ``s_axil_bvalid`` and ``s_axil_rvalid`` are low from the first ``clk_ctrl`` edge at which it is low. ``bist_start`` is ignored, and a ``bist_start`` level that is high when ``rst_ctrl_n`` rises is not a rising edge. ``bist_done`` and ``bist_fail`` keep following the core's result, which ``rst_ctrl_n`` does not reset.
 
 A register access offered in the first ``clk_ctrl`` cycle after ``rst_ctrl_n`` rises is taken, at the latest one cycle later. A miss offered in the first cycle after ``rst_core_n`` rises waits, because ``miss_ready`` stays low for the init sweep and until the settings are loaded. It is then taken and answered.
 
@@ -151,7 +151,7 @@ North edge, from the chip test controller:
    * - ``bist_done``, ``bist_fail``
      - out, out
      - 1, 1
-     - Result of the last memory test, launched on ``clk_core`` and read on ``clk_ctrl``
+     - Result of the last memory test, launched on ``clk_ctrl``
 
 The east edge has no pins.
 
@@ -400,7 +400,7 @@ In the table, RO fields ignore writes, WO fields read 0, and a W1C field is clea
      - RO
      - 0
      - ctrl
-     - A command is written and not yet finished, or the LOAD that the control side reissues after a core reset is due
+     - A command is written or started by ``bist_start`` and not yet finished, or the LOAD that the control side reissues after a core reset is due
    * -
      -
      - 1
@@ -448,7 +448,7 @@ In the table, RO fields ignore writes, WO fields read 0, and a W1C field is clea
      - W1C
      - 0
      - ctrl
-     - A ``CMD`` write or a ``bist_start`` edge was dropped, see below
+     - A ``CMD`` write was dropped, see `Commands`_
    * - 0x010
      - ``CTX_BASE_LO``
      - 31:4
@@ -583,14 +583,14 @@ Writes that meet on one register are resolved as follows.
 * A ``CMD`` write is taken only with ``s_axil_wstrb[0]`` set. A ``CMD`` write without ``s_axil_wstrb[0]`` is ignored and never sets ``cmd_overrun``. A ``region`` byte whose strobe is clear is taken as 0.
 * A ``CMD`` write whose ``op`` is not 1 to 4 is ignored. It sets ``cmd_overrun`` only when ``cmd_busy`` is 1, as every ``CMD`` write does then.
 * ``cmd_overrun`` is cleared by a write with ``s_axil_wstrb[1]`` set and bit 8 set.
-* When a ``CMD`` write and a rising edge on ``bist_start`` are taken in the same ``clk_ctrl`` cycle, the write starts its command and the edge is dropped and sets ``cmd_overrun``.
+* When a ``CMD`` write is taken in the ``clk_ctrl`` cycle of a rising edge on ``bist_start``, the write starts its command and the memory test starts once that command has finished.
 
 The counters are 32 bits wide and wrap. ``BIST_FAIL_MAP`` and ``BIST_SIG`` are cleared when the march starts, after the quiesce, and not when the command is taken. They hold the previous run's results until then and change during the march, so they are read while ``BIST_STATUS.done`` is 1.
 
 Commands
 --------
 
-A write to ``CMD`` starts a command when ``STATUS.cmd_busy`` is 0. A write while it is 1 is ignored and sets ``STATUS.cmd_overrun``. ``cmd_busy`` rises with the write and falls when the core has finished the command. A rising edge on ``bist_start`` (sampled on ``clk_ctrl``) is the same as writing BIST to ``CMD``.
+A write to ``CMD`` starts a command when ``STATUS.cmd_busy`` is 0. A write while it is 1 is ignored and sets ``STATUS.cmd_overrun``. ``cmd_busy`` rises with the write and falls when the core has finished the command. A rising edge on ``bist_start`` (sampled on ``clk_ctrl``) starts BIST as a write of BIST to ``CMD`` does, and it is not dropped when the block is busy. An edge that comes while ``cmd_busy`` is 1 (a software command, a BIST run, or the LOAD reissued after a core reset), or in the ``clk_ctrl`` cycle in which a ``CMD`` write is taken, is held, and the memory test starts as soon as that command has finished. A ``CMD`` write taken in the cycle in which the block becomes free goes first, and the held edge then waits for its command. Further edges while one is held start no second run. A held edge shows no status of its own, since ``cmd_busy`` is 1 while it waits, and only ``rst_ctrl_n`` drops it. A ``bist_start`` edge never sets ``cmd_overrun``.
 
 .. list-table::
    :header-rows: 1
@@ -620,7 +620,7 @@ The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid ba
 
 Each macro has a fail bit, set by any read that differs from the expected word, and a 32-bit signature. The signature starts at 0 and takes every read word of the run in order. A word of ``n`` 32-bit slices enters as ``n`` symbols in the read's cycle, highest slice first: for ``s`` from ``n - 1`` down to 0, ``sig = {sig[30:0], 0} XOR (sig[31] ? 0x0040_0007 : 0) XOR word[32s+31:32s]``. This is a one-stage multiple-input signature register over GF(2^32) with the primitive polynomial x^32 + x^22 + x^2 + x + 1, as in "On the Use of an Algebraic Signature Analyzer for Mixed-Signal Systems Testing", section 2, and its aliasing is about 2^-32. Entering the slices one by one, rather than XORing them first, keeps the equal slices of the test words from cancelling, so a good wide macro does not share its signature with one that reads all zeros.
 
-``bist_done`` rises when a run ends and stays high until the next run starts. ``bist_fail`` is the OR of the fail bits and is valid while ``bist_done`` is high. Both are 0 after ``rst_core_n``.
+The pins ``bist_done`` and ``bist_fail`` are launched from ``clk_ctrl`` flops that take the core's result (``BIST_STATUS.done`` and ``fail``) at every ``clk_ctrl`` edge, so they change only at ``clk_ctrl`` rising edges. ``bist_done`` rises at the first ``clk_ctrl`` edge after a run ends and stays high until the next run starts. ``bist_fail`` is the OR of the fail bits and is valid whenever ``bist_done`` is high. After ``rst_core_n`` falls, both pins read 0 from the first ``clk_ctrl`` edge that follows the clearing of the core's result, the second or third ``clk_core`` edge of the reset.
 
 BIST index of each macro:
 
@@ -658,9 +658,9 @@ BIST index of each macro:
 Running the memory test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Software starts a run and reads its results as follows. The chip test controller does the same with ``bist_start``, ``bist_done`` and ``bist_fail`` alone.
+Software starts a run and reads its results as follows. The chip test controller does the same with ``bist_start``, ``bist_done`` and ``bist_fail`` alone and leaves out step 1. A controller with only the pins can raise ``bist_start`` at any time, and the run starts once a running command has finished.
 
-1. Read ``STATUS`` until ``cmd_busy`` is 0, since a command written while it is 1 is dropped.
+1. Read ``STATUS`` until ``cmd_busy`` is 0, since a ``CMD`` write while it is 1 is dropped.
 2. Write 0x0000_0004 to ``CMD`` with ``s_axil_wstrb[0]`` set, or drive ``bist_start`` low for at least one ``clk_ctrl`` edge and then high for at least one.
 3. The block lowers ``miss_ready`` and answers every miss that it has accepted. ``BIST_STATUS.running`` reads 1 from the cycle in which the core takes the command, and ``done`` and ``fail`` read 0 from then on.
 4. Read ``BIST_STATUS`` until ``done`` is 1, or wait for ``bist_done``. A run started on an idle block ends within 5,500 ``clk_core`` cycles.

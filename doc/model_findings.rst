@@ -107,7 +107,7 @@ Findings and decisions
 
 The specification must record each of these.
 
-#. **LOAD after a core reset.** With ``miss_ready`` raised after the sweep alone, the first miss after a core reset read its context from base 0 (variant ``ready_before_load``). ``miss_ready`` stays low after every core reset until a LOAD has run, and the control side issues that LOAD itself while its settings are programmed and ``STATUS.loaded`` is 0. It is issued after any command whose request is already high.
+#. **LOAD after a core reset.** With ``miss_ready`` raised after the sweep alone, the first miss after a core reset read its context from base 0 (variant ``ready_before_load``). ``miss_ready`` stays low after every core reset until a LOAD has run, and the control side issues that LOAD itself while software has issued LOAD since the last ``rst_ctrl_n`` and ``STATUS.loaded`` is 0. It loads what the registers hold then, and it is issued after any command whose request is already high. A control reset clears the record, so software must then write the settings and issue LOAD again. The model takes writing the settings and issuing LOAD as one step, so it does not cover settings that were written and never loaded.
 #. **A command survives a core reset.** A command whose request is high when ``rst_core_n`` falls is taken again after the reset and runs to its acknowledge, because the request stayed high throughout. FLUSH, INVALIDATE and BIST can run twice in this way, which is harmless. The specification must say so.
 #. **Misses are lost at a core reset.** A core reset discards every accepted miss without a response. The hub must drop its outstanding tags when ``rst_core_n`` is asserted, so "every accepted miss gets exactly one response" holds only between core resets.
 #. **Release and credits.** When a finished walk kept its entry until its waiters had replayed, and a join needed no walk credit, two walks each holding a waiter finished and neither replay could get an entry, so the block hung (variant ``hold_walk``, four tags). With the release freeing the entry at once and every lookup holding a walk and a slot credit, both models find that a full walk table always holds one walk without waiters (the one allocated last), so the table drains.

@@ -54,7 +54,7 @@ The top module ``ptw`` holds three parts. ``ptw_core`` and ``ptw_bist_ctrl`` run
    * - Control registers
      - ``ptw_regs``
      - ctrl
-     - AXI4-Lite slave, registers, control side of the handshake, automatic LOAD, ``bist_start`` edge
+     - AXI4-Lite slave, registers, control side of the handshake, automatic LOAD, ``bist_start`` edge, BIST result pins
      - 0
    * - BIST controller
      - ``ptw_bist_ctrl``
@@ -646,7 +646,7 @@ Decisions from the protocol models and the second review
 
 The walk, join, fill and command rules were model-checked before the walk table's RTL was written. The four rules below were settled from the results and reviewed again. What the models found is in *Protocol model findings*.
 
-1. After a core reset, ``miss_ready`` stays low until LOAD has reloaded the core's settings. When settings had been programmed, the control side issues that LOAD by itself once it sees ``loaded`` low with the handshake idle. A control reset clears that record, and then software must load again.
+1. After a core reset, ``miss_ready`` stays low until LOAD has reloaded the core's settings. When software has issued LOAD since the last ``rst_ctrl_n``, the control side issues that LOAD by itself once it sees ``loaded`` low with the handshake idle, and it loads what ``CTX_BASE`` and ``AXI_ATTR`` hold then. The record is set when the control side takes a LOAD written to ``CMD`` and is cleared only by ``rst_ctrl_n``. Settings written but not loaded are never loaded by a core reset, and after a control reset software must write the settings and issue LOAD again.
 2. At release the head of the walk's waiter list moves to the replay queue and the walk entry is freed. A new miss is admitted only with a walk entry and a waiter slot reserved for it. Replays go ahead of new misses, and fills are never blocked.
 3. BIST, FLUSH and INVALIDATE share one idle condition: no miss in the intake or the lookup pipeline, no walk, no waiter, an empty replay queue, no fill waiting, no host read outstanding and no response waiting.
 4. Every miss and response carries the hub's 12-bit tag, and responses leave in any order. A waiter word holds VA[47:12], the region, the tag and a 7-bit link to the next waiter (36 + 9 + 12 + 7 = 64 bits).
