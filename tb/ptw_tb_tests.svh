@@ -501,6 +501,105 @@
     void'(u_hub.send(ra, span | 36'd20));
     wait_idle("after a core reset");
     check_counters("after a core reset");
+
+    bist_behind_joined_burst();
+  endtask
+
+  // BIST written right behind 120 misses to distinct pages of one cold 2 MB
+  // span, while their shared walk is still reading. That walk ends without a
+  // fill because the command waits, so the other 119 misses walk again on
+  // their own, and the quiesce grows to several cold walks.
+  task automatic bist_behind_joined_burst();
+    int region = 40;
+    bit [35:0] span = vpn_of(5, 6, 7, 0);
+    int burst = 120;
+    int limit = 20000;             // whole BIST run, clk_core cycles
+    int sweep = 256;
+    int pages[$];
+    int tags[$];
+    int rises;
+    longint joins_start;
+    longint joins_end;
+    longint write_cycle;
+    longint done;
+    longint taken;
+    longint last_answer = 0;
+    longint waited = 0;
+    int measured;
+    int quiesce;
+    bit [31:0] status;
+    bit [31:0] value;
+    counts_t prior;
+
+    // nothing cached, a fresh four-level 4 KB region
+    host_plain();
+    command(OP_FLUSH, 0, "FLUSH before the joined burst");
+    region_with_spans(region, 0, 0, 2'b11, '{span});
+    for (int p = 0; p < 512; p++)
+      pages.push_back(p);
+    pages.shuffle();
+    read_joins(joins_start);
+    snapshot(prior);
+
+    // the burst, then BIST as soon as the last miss is taken
+    for (int i = 0; i < burst; i++)
+      tags.push_back(u_hub.send(region, span | 36'(pages[i])));
+    while (u_hub.pending() > 0 && waited < 2000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (u_hub.pending() > 0)
+      fail($sformatf("joined burst: %0d misses still not accepted after 2,000 cycles", u_hub.pending()));
+    core_cycles($urandom_range(3));
+    rises = bist_done_rises;
+    reg_write(REG_CMD, OP_BIST);
+    write_cycle = u_axil.last_write_cycle;
+
+    waited = 0;
+    while (bist_done_rises == rises && waited <= 2 * limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (bist_done_rises == rises) begin
+      fail($sformatf("BIST behind a joined burst: bist_done did not rise within %0d cycles of the CMD write", 2 * limit));
+      return;
+    end
+    done = bist_done_rise_cycle;
+    measured = int'(done - write_cycle);
+    wait_command("BIST behind a joined burst", status);
+    reg_read(REG_BIST_CYCLES, value);
+    taken = done - longint'(value);
+    quiesce = int'(value) - ptw_model::march_cycles() - sweep;
+    read_joins(joins_end);
+
+    // every miss answered after the write and before the march
+    foreach (tags[i]) begin
+      if (!u_hub.is_answered(tags[i])) begin
+        fail($sformatf("BIST behind a joined burst: tag %0d not answered when cmd_busy fell", tags[i]));
+        continue;
+      end
+      if (u_hub.answered_at[tags[i]] <= write_cycle)
+        fail($sformatf("BIST behind a joined burst: tag %0d answered @%0d, before the CMD write @%0d; the shared walk must still be reading", tags[i], u_hub.answered_at[tags[i]], write_cycle));
+      if (u_hub.answered_at[tags[i]] > last_answer)
+        last_answer = u_hub.answered_at[tags[i]];
+    end
+
+    $display("BIST behind %0d joined misses: bist_done %0d cycles after the CMD write, BIST_CYCLES %0d, quiesce %0d (BIST_CYCLES less march and sweep), last response %0d cycles after the core took the command, JOINS %0d, host reads %0d context %0d level 4 %0d level 3 %0d level 2 %0d leaf",
+             burst, measured, value, quiesce, last_answer - taken, joins_end - joins_start,
+             reads_since(prior, KIND_CTX), reads_since(prior, KIND_L4), reads_since(prior, KIND_L3), reads_since(prior, KIND_L2), reads_since(prior, KIND_LEAF));
+    $display("FIGURE bist_burst_cycles %0d", value);
+
+    if (joins_end - joins_start != longint'(burst - 1))
+      fail($sformatf("BIST behind a joined burst: JOINS rose by %0d, expected %0d (a burst to one cold span shares one walk)", joins_end - joins_start, burst - 1));
+    if (measured > limit)
+      fail($sformatf("BIST behind a joined burst: bist_done %0d cycles after the CMD write, over the %0d allowed for the whole run", measured, limit));
+    if (longint'(value) > longint'(measured) || measured - int'(value) > 16)
+      fail($sformatf("BIST behind a joined burst: BIST_CYCLES %0d against %0d cycles from the CMD write to bist_done; expected at most 16 fewer", value, measured));
+    if (last_answer >= done - longint'(ptw_model::march_cycles() + sweep))
+      fail($sformatf("BIST behind a joined burst: last response @%0d, inside the march before bist_done @%0d", last_answer, done));
+    check_bist_results("BIST behind a joined burst");
+    wait_idle("BIST behind a joined burst");
+    check_counters("BIST behind a joined burst");
   endtask
 
   // A stuck read bit in one macro, planted by the run's plusargs. Both runs
