@@ -777,6 +777,10 @@ foreach port {miss_ready m_axi_rready} {
     if {!$found} {
         error "rst_core_n does not reach the gate [$gate getName] of $port through buffers"
     }
+
+    # The gate is kept as well: repair_timing's pin swap would move its
+    # reset input off the kept net and stop with ODB-0372.
+    $gate setDoNotTouch 1
 }
 set branch 0
 dict for {net pins} $path_pins {
