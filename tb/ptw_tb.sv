@@ -200,6 +200,7 @@ module ptw_tb;
   int bist_done_rises;
   longint last_miss_ready_cycle;
   bit bist_done_seen;
+  bit watch_bist_pins;     // from the end of bring-up
 
   // FAILURE REPORTING
   function automatic void fail(string message);
@@ -559,6 +560,7 @@ module ptw_tb;
     // no miss before the first LOAD
     load(BASE, ATTR);
     wait_intake("bring-up");
+    watch_bist_pins = 1;
   endtask
 
   // ---------------------------------------------------------------- TESTS
@@ -578,6 +580,7 @@ module ptw_tb;
     bist_done_rises = 0;
     last_miss_ready_cycle = 0;
     bist_done_seen = 0;
+    watch_bist_pins = 0;
     rst_core_n = 1;
     rst_ctrl_n = 1;
     drive_inputs_idle();

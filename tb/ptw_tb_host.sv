@@ -32,6 +32,7 @@ module ptw_tb_host
   int beat_gap;              // idle cycles between the beats of one line
   bit shuffle;               // beats of ready lines in random order
   int ar_stall_pct;
+  bit flood;                 // a stray beat in every cycle with no read beat due
   bit [3:0] expect_cache;
   bit [2:0] expect_prot;
   int walks;
@@ -83,6 +84,7 @@ module ptw_tb_host
     beat_gap = 0;
     shuffle = 0;
     ar_stall_pct = 0;
+    flood = 0;
     expect_cache = 4'h0;
     expect_prot = 3'h0;
     walks = 64;
@@ -328,6 +330,17 @@ module ptw_tb_host
             next_rresp = 2'b00;
             next_rlast = 1;
             id = -1;
+          end
+        end
+        if (flood && id < 0 && !next_rvalid) begin
+          stray = free_id();
+          if (stray >= 0) begin
+            beat_stray = 1;
+            next_rvalid = 1;
+            next_rid = 6'(stray);
+            next_rdata = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+            next_rresp = 2'b00;
+            next_rlast = 1'($urandom);
           end
         end
         if (id >= 0) begin

@@ -276,6 +276,7 @@
   // ---------------------------------------------------------------- BIST
 
   longint bist_ready_at_rise;
+  longint ready_before[2];          // last miss_ready cycle one and two edges ago
 
   // Stuck read bit that the run's plusargs plant in a macro model
   int fault_index;                  // BIST index of that macro, -1 for none
@@ -283,9 +284,45 @@
   int fault_bit;
   int fault_value;
 
-  always @(posedge clk_core)
+  // bist_done follows the core's end of the run at the next clk_ctrl edge,
+  // up to two clk_core cycles later, and miss_ready may rise in between. So
+  // the run is taken to end two cycles before the pin rises.
+  always @(posedge clk_core) begin
+    ready_before[0] <= miss_ready ? cycle : last_miss_ready_cycle;
+    ready_before[1] <= ready_before[0];
     if (bist_done && !bist_done_seen)
-      bist_ready_at_rise <= miss_ready ? cycle : last_miss_ready_cycle;
+      bist_ready_at_rise <= ready_before[1];
+  end
+
+  // BIST PINS ON CLK_CTRL
+  // The pins are sampled between clk_core edges, so a change is placed at
+  // the rising edge before the sample also on a zero-delay netlist. clk_ctrl
+  // is high after a rising clk_core edge exactly when that edge was also a
+  // clk_ctrl edge.
+  bit bist_pins_sampled;
+  logic bist_done_last;
+  logic bist_fail_last;
+  int bist_core_only_changes;
+
+  initial begin
+    bist_pins_sampled = 0;
+    bist_core_only_changes = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (watch_bist_pins) begin
+      if (bist_pins_sampled && (bist_done !== bist_done_last || bist_fail !== bist_fail_last) && clk_ctrl !== 1'b1) begin
+        bist_core_only_changes++;
+        fail($sformatf("bist_done %b->%b, bist_fail %b->%b at the clk_core edge @%0d, which is not a clk_ctrl edge (the BIST pins are registered on clk_ctrl)",
+                       bist_done_last, bist_done, bist_fail_last, bist_fail, cycle));
+      end
+      if (bist_done === 1'b1 && bist_fail !== (fault_index >= 0))
+        fail($sformatf("bist_fail %b while bist_done is 1, expected the run's result %0d", bist_fail, fault_index >= 0));
+      bist_done_last = bist_done;
+      bist_fail_last = bist_fail;
+      bist_pins_sampled = 1;
+    end
+  end
 
   // A faulted run expects the fail bit and a changed signature of the macro at
   // fault_index alone, with its stuck read bit from the same plusargs.
@@ -390,10 +427,109 @@
       fail($sformatf("%s: bist_done fell @%0d, not between the request @%0d and the end @%0d", what, bist_done_fall_cycle, start, done));
     if (probe >= 0) begin
       wait_tag(probe, what);
-      if (u_hub.accepted_at.exists(probe) && u_hub.accepted_at[probe] < done)
-        fail($sformatf("%s: miss offered during the run accepted @%0d, before bist_done @%0d", what, u_hub.accepted_at[probe], done));
+      if (u_hub.accepted_at.exists(probe) && u_hub.accepted_at[probe] < done - 1)
+        fail($sformatf("%s: miss offered during the run accepted @%0d, more than one clk_ctrl cycle before bist_done @%0d", what, u_hub.accepted_at[probe], done));
     end
     check_bist_results(what);
+  endtask
+
+  // A bist_start pulse after `delay` clk_ctrl edges, seen high at the two edges that follow.
+  task automatic bist_pulse(int delay = 0);
+    ctrl_cycles(delay);
+    @(negedge clk_core);
+    bist_start = 1;
+    ctrl_cycles(2);
+    @(negedge clk_core);
+    bist_start = 0;
+  endtask
+
+  // The run of a bist_start edge that came while a command was busy must
+  // follow that command, and the edge must not set cmd_overrun.
+  task automatic expect_held_run(int rises, longint edge_cycle, string what, bit check_overrun = 1);
+    bit [31:0] status;
+    while (bist_done_rises == rises && cycle < edge_cycle + 20000)
+      @(posedge clk_core);
+    if (bist_done_rises == rises)
+      fail($sformatf("%s: bist_done did not rise within 20,000 cycles of the bist_start edge (the run must start once the command has finished)", what));
+    wait_command(what, status);
+    if (check_overrun && status[ST_CMD_OVERRUN])
+      fail($sformatf("%s: STATUS 0x%08h, cmd_overrun set (a bist_start edge never sets it)", what, status));
+    if (status[ST_CMD_OVERRUN])
+      reg_write(REG_STATUS, 32'h0000_0100);
+    if (bist_done_rises != rises)
+      check_bist_results(what);
+  endtask
+
+  task automatic bist_edges_while_busy();
+    bit [31:0] status;
+    longint released;
+    longint edge_cycle;
+    int rises;
+
+    // during the sweep after a core reset, while the reissued LOAD is due
+    rises = bist_done_rises;
+    core_reset(4);
+    released = cycle;
+    reg_read(REG_STATUS, status);
+    if (!status[ST_CMD_BUSY])
+      fail($sformatf("STATUS 0x%08h during the sweep after a core reset; cmd_busy must be 1 while the reissued LOAD is due", status));
+    while (cycle < released + 53)
+      @(posedge clk_core);
+    edge_cycle = cycle;
+    bist_pulse();
+    expect_held_run(rises, edge_cycle, "bist_start edge during the sweep after a core reset");
+    wait_intake("after a held bist_start edge");
+
+    // while software runs FLUSH and INVALIDATE
+    rises = bist_done_rises;
+    reg_write(REG_CMD, OP_FLUSH);
+    edge_cycle = cycle;
+    bist_pulse();
+    expect_held_run(rises, edge_cycle, "bist_start edge during FLUSH");
+    rises = bist_done_rises;
+    reg_write(REG_CMD, {7'h0, 9'd5, 13'h0, 3'(OP_INVALIDATE)});
+    edge_cycle = cycle;
+    bist_pulse();
+    expect_held_run(rises, edge_cycle, "bist_start edge during INVALIDATE");
+
+    // LOAD written with the pin first seen high at its AW and W handshake,
+    // then one and two clk_ctrl edges later
+    for (int delay = 0; delay <= 2; delay++) begin
+      bit ok;
+      core_cycles(20);
+      @(posedge clk_ctrl);
+      rises = bist_done_rises;
+      edge_cycle = cycle;
+      // The write drives AW and W after the next clk_ctrl edge, so its
+      // handshake is at the edge after that one.
+      fork
+        u_axil.write(REG_CMD, OP_LOAD, 4'hF, ok);
+        bist_pulse(delay + 1);
+      join
+      if (u_axil.last_write_cycle != edge_cycle + 4)
+        fail($sformatf("LOAD write: AW and W taken %0d clk_core cycles after the fork, the pin timing of this case assumes 4", u_axil.last_write_cycle - edge_cycle));
+      expect_held_run(rises, edge_cycle, $sformatf("bist_start seen high %0d clk_ctrl edges after the handshake of a LOAD write", delay));
+    end
+    wait_intake("after bist_start edges while busy");
+  endtask
+
+  // Runs behind a leaf read whose latency differs by one cycle, so that the
+  // core ends the runs at both phases of clk_ctrl.
+  task automatic bist_end_phases(int region, bit [35:0] span);
+    int measured;
+    int tag;
+    for (int run = 0; run < 4; run++) begin
+      bit by_pin = run >= 2;
+      u_host.latency = 192 + run % 2;
+      core_cycles(10);
+      @(posedge clk_ctrl);
+      @(negedge clk_core);
+      tag = u_hub.send(region, span | 36'(40 + run));
+      run_bist(by_pin, $sformatf("BIST by %s behind a leaf read of %0d cycles", by_pin ? "pin" : "register", u_host.latency), measured, 0);
+      wait_idle("BIST behind a leaf read");
+    end
+    host_plain();
+    note($sformatf("%0d changes of bist_done or bist_fail at clk_core edges that are not clk_ctrl edges", bist_core_only_changes));
   endtask
 
   task automatic test_bist();
@@ -488,6 +624,10 @@
       check_bist_results($sformatf("BIST %0d cycles after a miss", d));
     end
     check_counters("BIST");
+
+    bist_end_phases(ra, span);
+    bist_edges_while_busy();
+    check_counters("BIST with held bist_start edges");
 
     // a core reset clears the results
     core_reset(4);
@@ -1460,6 +1600,34 @@
     check_counters("stray beats without RLAST on every ID");
     command(OP_FLUSH, 0, "FLUSH after stray beats without RLAST (Host read port: no read is outstanding)", 3000);
 
+    // a stray beat in every cycle of a memory test, the end of its march included
+    begin
+      bit [31:0] status;
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      int taken_before;
+      int rises = bist_done_rises;
+      longint start;
+      reg_read(REG_STRAY_BEATS, count_before);
+      taken_before = u_host.strays_since_reset;
+      u_host.flood = 1;
+      reg_write(REG_CMD, OP_BIST);
+      start = cycle;
+      while (bist_done_rises == rises && cycle < start + 20000)
+        @(posedge clk_core);
+      if (bist_done_rises == rises)
+        fail("BIST with a stray beat in every cycle: bist_done did not rise");
+      wait_command("BIST with a stray beat in every cycle", status);
+      core_cycles(20);
+      u_host.flood = 0;
+      core_cycles(8);
+      reg_read(REG_STRAY_BEATS, count_after);
+      note($sformatf("%0d stray beats taken around a BIST run", u_host.strays_since_reset - taken_before));
+      if (count_after - count_before != 32'(u_host.strays_since_reset - taken_before))
+        fail($sformatf("BIST with a stray beat in every cycle: STRAY_BEATS rose by %0d, the block took %0d stray beats (Host read port: each is counted)",
+                       count_after - count_before, u_host.strays_since_reset - taken_before));
+    end
+
     // every kind of bad line on reads of every ID
     r = 56;
     spans = '{vpn_of(0, 1, 0, 0), vpn_of(0, 1, 1, 0)};
@@ -1805,6 +1973,84 @@
     end
   endtask
 
+  // A core reset after a control reset, with no LOAD since the control
+  // reset: nothing is loaded again, and the block stays shut.
+  task automatic expect_no_reload(string what);
+    counts_t prior;
+    longint released;
+    longint ready;
+    bit [31:0] status;
+    snapshot(prior);
+    core_reset(4);
+    released = cycle;
+    first_ready(ready, 1256);
+    if (ready >= 0)
+      fail($sformatf("%s: miss_ready high %0d cycles after rst_core_n rose, with no LOAD since rst_ctrl_n (software must load again)", what, ready - released));
+    core_cycles(1256 - int'(cycle - released));
+    expect_reads(prior, what, 0, 0, 0, 0, 0);
+    reg_read(REG_STATUS, status);
+    if (status[ST_LOADED] || status[ST_CMD_BUSY] || status[ST_INTAKE_OPEN])
+      fail($sformatf("%s: STATUS 0x%08h after the sweep, expected loaded 0, cmd_busy 0 and intake_open 0 until software loads", what, status));
+  endtask
+
+  // After software loads, a miss reads its context line at the new base with the new attributes.
+  task automatic expect_context_read(ptw_tables where, int region, bit [35:0] vpn, string what);
+    counts_t prior;
+    int reads_before = u_host.reads_of(where.context_address(region));
+    snapshot(prior);
+    void'(u_hub.send(region, vpn));
+    wait_idle(what);
+    expect_reads(prior, what, 1, 1, 1, 1, 1);
+    if (u_host.reads_of(where.context_address(region)) != reads_before + 1)
+      fail($sformatf("%s: context of region %0d not read at 0x%0h (CTX_BASE + 16 * region)", what, region, where.context_address(region)));
+  endtask
+
+  task automatic reload_rules();
+    localparam bit [6:0] ATTR_RELOAD = 7'h25;     // ARCACHE 5, ARPROT 2
+    int r = 33;
+    bit [35:0] span = vpn_of(2, 7, 1, 0);
+    bit [35:0] spans[$];
+    int gaps[3] = '{0, 17, 40};
+    ptw_tables tables_alt;
+
+    spans = '{span};
+    region_with_spans(r, 0, 0, 2'b11, spans);
+    load(BASE, ATTR_RELOAD);
+    wait_intake("LOAD before the reload checks");
+    expect_context_read(tables, r, span | 36'd1, "miss with the settings loaded");
+
+    // control reset, then a core reset 0 to 40 cycles later
+    foreach (gaps[i]) begin
+      int gap = gaps[i];
+      ctrl_reset(2);
+      core_cycles(gap);
+      expect_no_reload($sformatf("core reset %0d cycles after a control reset", gap));
+      load(BASE, ATTR_RELOAD);
+      wait_intake("LOAD after a control and a core reset");
+      expect_context_read(tables, r, span | 36'(2 + i), $sformatf("first miss after LOAD behind a core reset %0d cycles after a control reset", gap));
+    end
+
+    // settings written but never loaded since the control reset
+    ctrl_reset(2);
+    write_settings(BASE, ATTR_RELOAD);
+    expect_no_reload("core reset with settings written but not loaded since a control reset");
+    load(BASE, ATTR_RELOAD);
+    wait_intake("LOAD after settings written and not loaded");
+
+    // loaded since the control reset, then rewritten: the reissued LOAD takes the new values
+    tables_alt = new(image, BASE_ALT, TABLES + 64'h0000_0020_0000_0000, 64'(seed) * 17 + 9);
+    tables_alt.region(r, 1, 0, 0, 2'b11);
+    tables_alt.map_table(r, span);
+    write_settings(BASE_ALT, ATTR_ALT);
+    u_hub.ctx_base = BASE_ALT;
+    u_host.expect_cache = ATTR_ALT[3:0];
+    u_host.expect_prot = ATTR_ALT[6:4];
+    core_reset(4);
+    wait_intake("after a core reset with rewritten settings");
+    expect_context_read(tables_alt, r, span | 36'd8, "first miss after the reissued LOAD of rewritten settings");
+    load(BASE, ATTR);
+  endtask
+
   task automatic test_resets();
     counts_t prior;
     bit [31:0] value;
@@ -1952,6 +2198,8 @@
       check_counters($sformatf("after a core reset %0d cycles into a burst", k));
     end
     host_plain();
+    reload_rules();
+    check_counters("after the reload checks");
   endtask
 
   // ---------------------------------------------------------------- CLOCK CROSSINGS
@@ -2113,7 +2361,7 @@
         test_latency();
       end
       "bist": begin
-        max_cycles = 120000;
+        max_cycles = 300000;
         bring_up();
         test_bist();
       end
