@@ -445,17 +445,17 @@
 
   // The run of a bist_start edge that came while a command was busy must
   // follow that command, and the edge must not set cmd_overrun.
-  task automatic expect_held_run(int rises, longint edge_cycle, string what, bit check_overrun = 1);
+  task automatic expect_held_run(int rises, longint edge_cycle, string what);
     bit [31:0] status;
     while (bist_done_rises == rises && cycle < edge_cycle + 20000)
       @(posedge clk_core);
     if (bist_done_rises == rises)
       fail($sformatf("%s: bist_done did not rise within 20,000 cycles of the bist_start edge (the run must start once the command has finished)", what));
     wait_command(what, status);
-    if (check_overrun && status[ST_CMD_OVERRUN])
+    if (status[ST_CMD_OVERRUN]) begin
       fail($sformatf("%s: STATUS 0x%08h, cmd_overrun set (a bist_start edge never sets it)", what, status));
-    if (status[ST_CMD_OVERRUN])
       reg_write(REG_STATUS, 32'h0000_0100);
+    end
     if (bist_done_rises != rises)
       check_bist_results(what);
   endtask
