@@ -834,9 +834,9 @@ check_placement -verbose
 # FF and which has room for it, and the block is routed and read again.
 source $root/scripts/clock_report.tcl
 
-proc leaf_spans {latencies} {
+proc leaf_spans {latencies clock} {
     set spans [dict create]
-    dict for {pin times} [dict get $latencies clk_core] {
+    dict for {pin times} [dict get $latencies $clock] {
         dict lappend spans [clock_leaf $pin] $times
     }
     set means [dict create]
@@ -963,56 +963,60 @@ puts "CTS: [llength $siblings] clock nets split"
 
 # Moving registers changes their old and new leaves' loads, and the
 # route after R10's first trim put four other port registers 1.8 ps over
-# the window, so the trim is repeated on each new route.
+# the window, so the trim is repeated on each new route. Both clocks are
+# trimmed: R11's first full tree read a clk_ctrl register port flop at
+# +39.4 ps.
 lassign $::port_register_window early late
 for {set pass 0} {$pass < 3} {incr pass} {
-    set spans [leaf_spans $latencies]
     set moved 0
-    dict for {pin corner_offsets} [dict get $port_offsets clk_core] {
-        set outside 0
-        dict for {corner offset} $corner_offsets {
-            if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
-                set outside 1
+    dict for {clock clock_offsets} $port_offsets {
+        set spans [leaf_spans $latencies $clock]
+        dict for {pin corner_offsets} $clock_offsets {
+            set outside 0
+            dict for {corner offset} $corner_offsets {
+                if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
+                    set outside 1
+                }
             }
-        }
-        if {!$outside} {
-            continue
-        }
-        set register [sta::sta_to_db_pin $pin]
-        lassign [[$register getInst] getLocation] register_x register_y
-        set nearest ""
-        set best 0
-        dict for {leaf span} $spans {
-            lassign $span count worst
-            if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+            if {!$outside} {
                 continue
             }
-            lassign [[$block findInst $leaf] getLocation] x y
-            set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
-            if {$nearest eq "" || $distance < $best} {
-                set nearest $leaf
-                set best $distance
+            set register [sta::sta_to_db_pin $pin]
+            lassign [[$register getInst] getLocation] register_x register_y
+            set nearest ""
+            set best 0
+            dict for {leaf span} $spans {
+                lassign $span count worst
+                if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+                    continue
+                }
+                lassign [[$block findInst $leaf] getLocation] x y
+                set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $leaf
+                    set best $distance
+                }
             }
+            if {$nearest eq ""} {
+                puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+                continue
+            }
+            set from [clock_leaf $pin]
+            set from_net [$register getNet]
+            set to_net [[[$block findInst $nearest] findITerm Y] getNet]
+            foreach net [list $from_net $to_net] {
+                $net setDoNotTouch 0
+            }
+            $register disconnect
+            $register connect $to_net
+            foreach net [list $from_net $to_net] {
+                $net setDoNotTouch 1
+            }
+            dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
+            puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
+                [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
+            incr moved
         }
-        if {$nearest eq ""} {
-            puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
-            continue
-        }
-        set from [clock_leaf $pin]
-        set from_net [$register getNet]
-        set to_net [[[$block findInst $nearest] findITerm Y] getNet]
-        foreach net [list $from_net $to_net] {
-            $net setDoNotTouch 0
-        }
-        $register disconnect
-        $register connect $to_net
-        foreach net [list $from_net $to_net] {
-            $net setDoNotTouch 1
-        }
-        dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
-        puts [format "CTS: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
-            [join [lmap {corner offset} $corner_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
-        incr moved
     }
     puts "CTS: trim pass $pass, $moved port registers moved to another leaf"
     if {!$moved} {
