@@ -191,7 +191,7 @@ What the tree stage does about each row, as run in C1, R6, K1 and R7:
 
 * C1: the registers between the pair's west and east sides go to a tree under the pair and a tree over it, so the east tree starts at the pair's east side. The builder moves each root beside the first buffer of its tree, and in run C1 that took the root over the pair to the middle of the band, so that the trunk climbed the context channel to reach it (the trunk then read 62 ps later on the global route than on placement estimates). That root is put back at the pair's north-west corner after the trees are built.
 * C2: the stage counts are still set in the tree stage only, on its own global route. The project's clock report now gives the branch spread at the tree stage, at global route and on the extracted route, and the plan no longer claims that leaf nets are never rerouted. Run A1 found why the global route reads the clock late: the clock rules double the spacing but not the width, and OpenROAD's estimate takes each layer's capacitance whatever the rule, so the trunk, feed and delay nets read 1.6 times their extracted capacitance. Per-layer figures fitted to the extraction do not close it (47 ps late on R6's route), and no command sets capacitance by rule, so the row stays open. Run H1 measured what the late east branch costs hold between branches: scan hops from east to south lost up to 32.4 ps from global route to extraction, against 12.1 ps inside one branch, so the global-route stage gives hops between branches and chain heads a 40 ps margin (run R8: none under 21.6 ps once extracted). Run H2 measured the same on R8's macro inputs and input ports at SS, TT and FF: up to 17.0 ps lost on a macro address pin and 14.9 ps on the ``miss_data`` paths at FF, mostly the east branch's launch clock arriving earlier once extracted, so the stage loads TT and gives each macro clock pin an 18 ps margin and the ``miss_data`` paths 17 ps.
-  Run K2 read the port registers by leaf on R8 and R9 at the tree stage, on the global route and extracted. One leaf decided both runs: ``clkbuf_leaf_302_clock_core_east``, whose two beat registers sit in the band under the completion-buffer pair, read -12.7 ps from the mean on placement estimates, +51.3 ps on the global route and +45.9 ps (R8) or +54.0 ps (R9) extracted. Its level-5 net routes round the pair once the tree stage's repair has filled the band. From global route to extraction a port register moved by +19.4 to -9.5 ps at SS. The tree stage now routes the block after its repair and moves each port register outside -40 to +30 ps to a leaf near the mean, and the tree and global-route stages stop on a port register outside that window.
+  Run K2 read the port registers by leaf on R8 and R9 at the tree stage, on the global route and extracted. One leaf decided both runs: ``clkbuf_leaf_302_clock_core_east``, whose two beat registers sit in the band under the completion-buffer pair, read -12.7 ps from the mean on placement estimates, +51.3 ps on the global route and +45.9 ps (R8) or +54.0 ps (R9) extracted. Its level-5 net routes round the pair once the tree stage's repair has filled the band. From global route to extraction a port register moved by +19.4 to -9.5 ps at SS. The tree stage now routes the block after its repair and moves each port register outside -40 to +30 ps of the ``clk_core`` mean (-90 to +80 ps on ``clk_ctrl``, whose period is twice as long) to a leaf near the mean, and the tree and global-route stages stop on a port register outside that window.
 * C3: the balance reads both corners and gives each branch the stage count that brings the larger of its SS and FF offsets from the latest branch lowest. Run K1 counted R6's hold buffers by tree: only 141 of the 3,557 added in the tree stage sit between two trees, and most repair skew inside the east tree at FF and the input paths.
 * C4: each macro clock buffer is fed one level above the nearest leaf that clocks one of the pin's own registers, and ``BUFx4`` stages bring the pin to the middle of those registers' arrivals at SS and FF (run K1). ``make check-targets`` judges the pins on the final database.
 * C5: the channel blockages are cleared like the macros.

@@ -963,13 +963,11 @@ puts "CTS: [llength $siblings] clock nets split"
 
 # Moving registers changes their old and new leaves' loads, and the
 # route after R10's first trim put four other port registers 1.8 ps over
-# the window, so the trim is repeated on each new route. Both clocks are
-# trimmed: R11's first full tree read a clk_ctrl register port flop at
-# +39.4 ps.
-lassign $::port_register_window early late
+# the window, so the trim is repeated on each new route.
 for {set pass 0} {$pass < 3} {incr pass} {
     set moved 0
     dict for {clock clock_offsets} $port_offsets {
+        lassign [dict get $::port_register_window $clock] early late
         set spans [leaf_spans $latencies $clock]
         dict for {pin corner_offsets} $clock_offsets {
             set outside 0

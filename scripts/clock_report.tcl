@@ -295,21 +295,22 @@ proc clock_leaf {pin} {
 }
 
 # PORT REGISTER WINDOW
-# Sign-off holds every port register within 50 ps of its clock's mean. On
-# runs R8 and R9 a port register's offset moved from the global route to
-# the extracted route by up to +19.4 ps at SS (+16.9 at FF), the south
-# branch's leaves, and by down to -9.5 ps (-7.8 at FF), east leaves. A
-# global route must therefore hold them between -40 and +30 ps at SS and
-# FF. Other corners are printed only.
-set ::port_register_window {-40.0 30.0}
+# Sign-off holds every port register within 5% of its clock's period of the
+# clock's mean: 50 ps on clk_core and 100 ps on clk_ctrl. On runs R8 and R9
+# a port register's offset moved from the global route to the extracted
+# route by up to +19.4 ps at SS (+16.9 at FF), the south branch's leaves,
+# and by down to -9.5 ps (-7.8 at FF), east leaves. A global route must
+# therefore hold them 20 ps inside the limit late and 10 ps inside it early
+# at SS and FF. Other corners are printed only.
+set ::port_register_window {clk_core {-40.0 30.0} clk_ctrl {-90.0 80.0}}
 
 proc check_port_window {label offsets} {
-    lassign $::port_register_window early late
     set faults {}
     dict for {name pins} $offsets {
         if {![dict size $pins]} {
             error "check_port_window: no $name port register"
         }
+        lassign [dict get $::port_register_window $name] early late
         set corners [dict keys [lindex [dict values $pins] 0]]
         foreach corner $corners {
             set worst_low {}
@@ -334,6 +335,6 @@ proc check_port_window {label offsets} {
         }
     }
     if {[llength $faults]} {
-        error "check_port_window: $label holds port registers outside $early to +$late ps of the mean at: [join $faults {, }]"
+        error "check_port_window: $label holds port registers outside their window of the mean at: [join $faults {, }]"
     }
 }

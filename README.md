@@ -71,7 +71,7 @@ The project needs the machine's `signoff` command (the sign-off of this project:
 | `make handoff` | GDS, final netlist, SPEF at SS and FF, the SDC of each mode, LEF abstract, a timing view of each mode (func, shift, bist) at SS and FF, the untimed ports and the pin order, collected in build/flow/handoff/, and fails unless the abstract and the pin order pass their checks |
 | `make check-lef`, `check-pin-order` | The abstract against the final DEF, and the south pins against the hub's order |
 | `make clock-report` | Insertion delay and spread of both clocks at SS and FF on the extracted route, over all registers, the port registers and the macro clock pins, in build/flow/reports/clock_report.txt |
-| `make port-window` | The port-register window check (-40 to +30 ps of the clock's mean at SS and FF) on the global-route database, as the global-route stage makes it; `make port-window-bad` plants a late port register and must stop |
+| `make port-window` | The port-register window check (-40 to +30 ps of the mean on `clk_core`, -90 to +80 ps on `clk_ctrl`, at SS and FF) on the global-route database, as the global-route stage makes it; `make port-window-bad` plants a late port register and must stop |
 | `make integration-figures RUN=...` | The outline, pin, supply and port budget tables of the integration notes (doc/layout_figures.inc, doc/port_budgets.inc), from a build's final database and timing views; `port-budget-table` and `layout-figures` write one each |
 | `make signoff` | Every stage to GDS, then the whole sign-off run with the project's own checks beside it; the final stage takes the ECO stage's database (`ECO=0` takes the detailed route), and `SIGNOFF_ARGS=--record` records the run |
 | `make eco-check-bad` | The ECO check's bad case: a wire planted 1 nm inside a clock rule's spacing on the built ECO database must be found |
