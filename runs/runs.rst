@@ -389,5 +389,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0 (router and ECO check)
      - not measured
      - `R10: port registers held by the tree stage, the macro setup uncertainty kept <r10_port_window_split.rst>`_
+   * - B7
+     - bench, mutants and coverage on the RTL, before and after four repairs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `B7: four RTL repairs and their bench tests <b7_four_repairs.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.
