@@ -145,19 +145,142 @@ repair_slew_margins
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
+# PORT REGISTER TRIM
+# This stage's repairs also send tree nets back through the router. On
+# R11 the five beat registers of clkbuf_leaf_301_clock_core_east, in the
+# band under the completion-buffer pair, read at most +18.1 ps from the
+# clk_core mean on the tree stage's route and +41.1 ps at SS after this
+# stage's two rounds. A port register outside its window is therefore
+# moved, as in the tree stage, to the nearest leaf whose registers all sit
+# within 15 ps of the mean at SS and FF and which clocks fewer than 22.
+# The moves are routed on their own before the round's repairs, which then
+# time the moved registers' paths on their new clock.
+source $root/scripts/clock_report.tcl
+
+proc port_offsets_now {} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    return [list $latencies [port_register_offsets $latencies [port_register_instances]]]
+}
+
+proc outside_window {pin_offsets early late} {
+    dict for {corner offset} $pin_offsets {
+        if {$corner in {ss ff} && ($offset < $early || $offset > $late)} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc ports_outside {port_offsets} {
+    set count 0
+    dict for {clock pins} $port_offsets {
+        lassign [dict get $::port_register_window $clock] early late
+        dict for {pin pin_offsets} $pins {
+            incr count [outside_window $pin_offsets $early $late]
+        }
+    }
+    return $count
+}
+
+proc leaf_spans {latencies clock} {
+    set spans [dict create]
+    dict for {pin times} [dict get $latencies $clock] {
+        dict lappend spans [clock_leaf $pin] $times
+    }
+    set means [dict create]
+    foreach members [dict values $spans] {
+        foreach times $members {
+            dict for {corner time} $times {
+                dict lappend means $corner $time
+            }
+        }
+    }
+    set means [dict map {corner values} $means {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+    return [dict map {leaf members} $spans {
+        set worst 0.0
+        foreach times $members {
+            dict for {corner time} $times {
+                if {$corner in {ss ff}} {
+                    set worst [expr {max($worst, 1e12 * abs($time - [dict get $means $corner]))}]
+                }
+            }
+        }
+        list [llength $members] $worst
+    }]
+}
+
+proc trim_port_registers {latencies port_offsets} {
+    set block [ord::get_db_block]
+    set moved 0
+    dict for {clock pins} $port_offsets {
+        lassign [dict get $::port_register_window $clock] early late
+        set spans [leaf_spans $latencies $clock]
+        dict for {pin pin_offsets} $pins {
+            if {![outside_window $pin_offsets $early $late]} {
+                continue
+            }
+            set register [sta::sta_to_db_pin $pin]
+            lassign [[$register getInst] getLocation] register_x register_y
+            set nearest ""
+            set best 0
+            dict for {leaf span} $spans {
+                lassign $span count worst
+                if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+                    continue
+                }
+                lassign [[$block findInst $leaf] getLocation] x y
+                set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+                if {$nearest eq "" || $distance < $best} {
+                    set nearest $leaf
+                    set best $distance
+                }
+            }
+            if {$nearest eq ""} {
+                puts "PTW: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+                continue
+            }
+            set from [clock_leaf $pin]
+            set from_net [$register getNet]
+            set to_net [[[$block findInst $nearest] findITerm Y] getNet]
+            foreach net [list $from_net $to_net] {
+                $net setDoNotTouch 0
+            }
+            $register disconnect
+            $register connect $to_net
+            foreach net [list $from_net $to_net] {
+                $net setDoNotTouch 1
+            }
+            dict set spans $nearest [list [expr {[lindex [dict get $spans $nearest] 0] + 1}] [lindex [dict get $spans $nearest] 1]]
+            puts [format "PTW: port register %s (%s) moved from %s to %s, %.1f um away" [get_full_name $pin] \
+                [join [lmap {corner offset} $pin_offsets {format "%s %+.1f ps" $corner $offset}] ", "] $from $nearest [expr {$best / 1000.0}]]
+            incr moved
+        }
+    }
+    return $moved
+}
+
 # A round's sizing, buffers and legalization send their nets back through
 # the router: on R8 the last one took beat_data_q[46] out of the band
 # under the completion-buffer pair and over u_cbuf_ram_0 (62 um became
 # 186 um, 423.8 ps), and nothing read it again. Every incremental route is
 # therefore read, and up to three more rounds run while slew or
-# capacitance is left or setup is under 20 ps.
+# capacitance is left, setup is under 20 ps or a port register is outside
+# its window.
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
     set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup_left [sta::format_time [sta::worst_slack_cmd max] 3]
-    puts "PTW: after incremental route $round, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps"
-    if {$electrical_left == 0 && $setup_left >= 20} {
+    lassign [port_offsets_now] latencies port_offsets
+    set ports_left [ports_outside $port_offsets]
+    puts "PTW: after incremental route $round, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps, $ports_left port registers outside their window"
+    if {$electrical_left == 0 && $setup_left >= 20 && $ports_left == 0} {
         break
+    }
+    if {$ports_left > 0} {
+        global_route -start_incremental
+        set moved [trim_port_registers $latencies $port_offsets]
+        global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+        puts "PTW: round $round, $moved port registers moved to another leaf"
     }
     global_route -start_incremental
     estimate_parasitics -global_routing
@@ -179,7 +302,6 @@ report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_cou
     -fields {fanout cap slew} -format full_clock_expanded -digits 1 >> $timing_report
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 >> $timing_report
 
-source $root/scripts/clock_report.tcl
 clock_report "global route" $build/reports/clock_report.txt
 check_port_window "global route" $::clock_report_port_offsets
 
