@@ -153,8 +153,11 @@ global_route -end_incremental -congestion_report_file $build/reports/groute_cong
 # stage's two rounds. A port register outside its window is therefore
 # moved, as in the tree stage, to the nearest leaf whose registers all sit
 # within 15 ps of the mean at SS and FF and which clocks fewer than 22.
-# The moves are routed on their own before the round's repairs, which then
-# time the moved registers' paths on their new clock.
+# The trim runs after the repair rounds: odb moves made ahead of a repair
+# stopped it with EST-0104 (inconsistent parasitics state) in a trial on
+# R11's tree database. The moved registers' paths are repaired for hold
+# once more where the estimator allows it, and by the ECO stage on the
+# extracted route.
 source $root/scripts/clock_report.tcl
 
 proc port_offsets_now {} {
@@ -264,23 +267,14 @@ proc trim_port_registers {latencies port_offsets} {
 # under the completion-buffer pair and over u_cbuf_ram_0 (62 um became
 # 186 um, 423.8 ps), and nothing read it again. Every incremental route is
 # therefore read, and up to three more rounds run while slew or
-# capacitance is left, setup is under 20 ps or a port register is outside
-# its window.
+# capacitance is left or setup is under 20 ps.
 for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
     set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set setup_left [sta::format_time [sta::worst_slack_cmd max] 3]
-    lassign [port_offsets_now] latencies port_offsets
-    set ports_left [ports_outside $port_offsets]
-    puts "PTW: after incremental route $round, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps, $ports_left port registers outside their window"
-    if {$electrical_left == 0 && $setup_left >= 20 && $ports_left == 0} {
+    puts "PTW: after incremental route $round, $electrical_left slew and capacitance violations, setup [format %.1f $setup_left] ps"
+    if {$electrical_left == 0 && $setup_left >= 20} {
         break
-    }
-    if {$ports_left > 0} {
-        global_route -start_incremental
-        set moved [trim_port_registers $latencies $port_offsets]
-        global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
-        puts "PTW: round $round, $moved port registers moved to another leaf"
     }
     global_route -start_incremental
     estimate_parasitics -global_routing
@@ -291,6 +285,30 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 }
 estimate_parasitics -global_routing
+
+for {set pass 0} {$pass < 2} {incr pass} {
+    lassign [port_offsets_now] latencies port_offsets
+    set ports_left [ports_outside $port_offsets]
+    puts "PTW: trim pass $pass, $ports_left port registers outside their window"
+    if {$ports_left == 0} {
+        break
+    }
+    global_route -start_incremental
+    set moved [trim_port_registers $latencies $port_offsets]
+    global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+    estimate_parasitics -global_routing
+    puts "PTW: trim pass $pass, $moved port registers moved to another leaf"
+    if {!$moved} {
+        break
+    }
+    global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin 12} message]} {
+        puts "PTW: hold repair after the trim not run: $message"
+    }
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
+    estimate_parasitics -global_routing
+}
 
 set timing_report $build/reports/groute_timing.rpt
 report_worst_slack -max -digits 1 > $timing_report
