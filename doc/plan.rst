@@ -538,7 +538,7 @@ The context pair stands a quarter of the core width in from the west edge and co
 * The tree builder makes the four ``clk_core`` trees under these roots and the ``clk_ctrl`` tree under its pin, in ``BUFx12`` with a ``BUFx16f`` root, with leaf clusters of at most 20 registers within 40 um.
 * The 24 macro clock pins leave the net while the trees are built. Each then gets a ``BUFx12`` beside the pin, fed from the net one level above the nearest leaf buffer that clocks one of the pin's own registers (those its data pins reach). ``BUFx4`` stages ahead of that buffer bring the pin to the middle of its registers' arrivals at SS and FF.
 * The five trees (four of ``clk_core`` and one of ``clk_ctrl``) are balanced on their mean register arrival by chains of ``BUFx4`` stages just ahead of the early roots, first on placement estimates and then once more on a global route of the whole block inside the tree stage. The stages are cells and the east tree has more wire, so a staged tree that matches the east tree at SS arrives before it at FF. Each tree therefore takes the stage count that brings the larger of its two offsets lowest, hold repair covers what is left, and the clock report gives it.
-* After its timing repair the tree stage routes the whole block. A tree net whose loads read over 280 ps of slew on that route (limit 320 ps at SS) gets a copy of its driver, fed from the same input net and placed among those loads: in run R10 the level-5 net that feeds the band under the completion-buffer pair reached three leaf inputs at 348 ps round the pair. The port registers are then read on a new global route. The placement estimate does not see a tree net that must go round a macro: in run R9 the level-5 net that feeds the band under the completion-buffer pair routed at 56 fF against 20 fF estimated, and its leaf's two beat registers read -12.7 ps from the ``clk_core`` mean on placement estimates, +51.3 ps on the global route and +54.0 ps extracted. Sign-off holds every port register within 5% of its clock's period of the mean (50 ps on ``clk_core``, 100 ps on ``clk_ctrl``), and from the global route to the extraction of runs R8 and R9 a port register's offset moved by up to +19.4 ps at SS (+16.9 at FF, the south branch) and by down to -9.5 ps (-7.8 at FF, east leaves). A port register outside -40 to +30 ps of the mean on ``clk_core`` (-90 to +80 ps on ``clk_ctrl``) at SS or FF on that route is moved to the nearest leaf whose registers all lie within 15 ps of the mean at both corners and which clocks fewer than 22 registers, and the block is routed and read again, up to three times, since a move changes the loads of two leaves. The tree stage and the global-route stage stop when a port register is still outside that window. Only the moved registers change leaf. A moved register's paths to and from its old leafmates gain or lose that leaf's offset (about 60 ps at SS for R9's two beat registers, which capture ``m_axi_rdata`` and launch into the write data of both completion-buffer macros, and whose scan hops to and from the capture registers beside them change by as much), and the global-route stage repairs them like any other path.
+* After its timing repair the tree stage routes the whole block. A tree net whose loads read over 280 ps of slew on that route (limit 320 ps at SS) gets a copy of its driver, fed from the same input net and placed among those loads: in run R10 the level-5 net that feeds the band under the completion-buffer pair reached three leaf inputs at 348 ps round the pair. The port registers are then read on a new global route. The placement estimate does not see a tree net that must go round a macro: in run R9 the level-5 net that feeds the band under the completion-buffer pair routed at 56 fF against 20 fF estimated, and its leaf's two beat registers read -12.7 ps from the ``clk_core`` mean on placement estimates, +51.3 ps on the global route and +54.0 ps extracted. Sign-off holds every port register within 5% of its clock's period of the mean (50 ps on ``clk_core``, 100 ps on ``clk_ctrl``), and from the global route to the extraction of runs R8 and R9 a port register's offset moved by up to +19.4 ps at SS (+16.9 at FF, the south branch) and by down to -9.5 ps (-7.8 at FF, east leaves). A port register outside -40 to +30 ps of the mean on ``clk_core`` (-90 to +80 ps on ``clk_ctrl``) at SS or FF on that route is moved to the nearest leaf whose registers all lie within 15 ps of the mean at both corners and which clocks fewer than 22 registers, and the block is routed and read again, up to three times, since a move changes the loads of two leaves. The global-route stage's own route can still differ, so that stage trims the same way after its repair rounds and repairs hold once more where the estimator allows it (in run R11 the five beat registers under the completion-buffer pair read at most +18.1 ps on the tree stage's route and +41.1 ps on the global-route stage's). The tree stage and the global-route stage stop when a port register is still outside that window. Only the moved registers change leaf. A moved register's paths to and from its old leafmates gain or lose that leaf's offset (about 60 ps at SS for R9's two beat registers, which capture ``m_axi_rdata`` and launch into the write data of both completion-buffer macros, and whose scan hops to and from the capture registers beside them change by as much), and the global-route stage repairs them like any other path.
 * From then on every clock net is marked do-not-touch and every clock buffer is fixed in place, so no repair buffers or resizes a clock net. The trunk, the east feed, the delay stages and the builder's root nets keep a double-spacing non-default rule through routing. Leaf nets are routed again where repair moves a register.
 
 The project's clock report gives insertion delay and spread over all registers, over the port registers and over the macro clock pins, for both clocks and both corners, at the tree stage, at global route and on the extracted route.

@@ -146,11 +146,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
 
 # PORT REGISTER TRIM
-# This stage's repairs also send tree nets back through the router. On
+# This stage's route of the tree nets can differ from the tree stage's. On
 # R11 the five beat registers of clkbuf_leaf_301_clock_core_east, in the
 # band under the completion-buffer pair, read at most +18.1 ps from the
-# clk_core mean on the tree stage's route and +41.1 ps at SS after this
-# stage's two rounds. A port register outside its window is therefore
+# clk_core mean on the tree stage's route and +41.1 ps at SS on this
+# stage's, from its first route on. A port register outside its window is therefore
 # moved, as in the tree stage, to the nearest leaf whose registers all sit
 # within 15 ps of the mean at SS and FF and which clocks fewer than 22.
 # The trim runs after the repair rounds: odb moves made ahead of a repair
