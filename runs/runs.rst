@@ -399,5 +399,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - n/a
      - n/a
      - `B7: four RTL repairs and their bench tests <b7_four_repairs.rst>`_
+   * - R11
+     - sign-off on the detailed route (the ECO stage's route left 3 router violations); clean build of the four RTL repairs, with the port-register window by clock and the global-route stage's trim
+     - -19.0 extracted before the ECO stage (+30.8 at global route; +9.6 after the ECO stage's swaps, whose route did not close)
+     - -112.4
+     - -3.0 at FF (one scan input), +4.7 at TT, +6.6 at SS
+     - 4,027 (746 placement, 3,259 tree, 22 global route)
+     - none
+     - 0 (router); ECO route 3
+     - 23,783
+     - `R11: the four RTL repairs laid out from a clean build <r11_repairs_layout.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.

@@ -2,50 +2,50 @@
 
 Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It takes the translation misses of the NIC's translation hub, looks each one up in a 512-region context cache and in an upper (1 GB span) and a lower (2 MB span) walk-cache level, reads the missing levels of the NIC's four-level region tables from host memory over an AXI4 read port, and returns the physical address, page size, rights and fault code with the miss's own tag. Up to 64 walks run at once, and misses to a span that a live walk is reading join that walk. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V, 100 C) with about 56,000 cells, 22 SRAM macros behind BIST collars, 16 scan chains, and an AXI4-Lite register port on a 500 MHz control clock.
 
-![Routed layout of run R9](runs/ptw_r9.png)
+![Routed layout of run R11](runs/ptw_r11.png)
 
-The picture shows the routed layout of run R9 (after its ECO stage), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r8.png shows run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
+The picture shows the routed layout of run R11 (its detailed route, which the final stage took), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r9.png shows run R9, runs/ptw_r8.png run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Release 1.2 (run R8) is the latest release and is not signed off; release 1.3 is not cut.** Run R10 (runs/r10_port_window_split.rst) took a clean build to its detailed route and extraction with the tree stage's port-register window and clock net split (run K2) and the global-route stage's corrected macro setup uncertainty (run X1): after its ECO stage (setup +20.6 ps at SS, hold +3.1 ps at FF) the extracted route holds every port register within 35.6 ps of the mean at SS and 18.5 ps at FF (limit 50), and `make check-targets` passes on its final database, but it did not reach GDS or sign-off in this round, so the figures below stay R9's. Run R9 built the frozen RTL from a clean build folder through every stage, the ECO stage included, with GDS, hand-off views, a full sign-off run with `--record` and the project's own checks (runs/r9_margins_checked_eco.rst). Its ECO stage and later steps ran at commit 64f0d9c, and its earlier stages at commits whose stage scripts are the same. Sign-off prints `SIGNOFF OPEN ptw (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. R8's hold and slew items are closed: before its ECO stage R9 had no hold miss at any corner and no slew or capacitance violation (global route now loads TT and gives the macro clock pins and the miss inputs margins from run H2, and reads every incremental route, run S3), and the ECO stage took one hold endpoint and swapped six cells to SLVT for setup. Open is the port-register clock offset: 54.0 ps at SS on 2 of 1,996 registers against the 50 ps limit (R8: 45.7 ps), from the detailed route of the latest leaf beside the completion-buffer pair. Since R9 gives away that figure, which R8 held, no release is cut from it. The ECO stage's route is now checked on the real database and routed again round each marker (run E4); on R8's detailed route its database passed a full sign-off run (`SIGNOFF PASS ptw: 29 passed`), but that database is not a release, since its earlier stages predate the global-route changes. The project's own checks pass on R9. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were. signoff/pending lists the open item with its figure and cause.
+**Release 1.2 (run R8) is the latest release, and the block is not signed off.** Run R11 (runs/r11_repairs_layout.rst) lays out the current RTL from an empty build folder: four repairs at the control side and the host read port (run B7: a LOAD record that only the control side's own LOAD sets, `bist_start` edges held while a command runs, stray beats counted through the walk clear after the memory test, and `bist_done` and `bist_fail` launched from `clk_ctrl` flops with a 1.0 ns budget), with the port-register window set by clock and a second port-register trim in the global-route stage. Its extracted route holds the port registers within 31.9 ps of the `clk_core` mean at SS (limit 50; R9: 54.0) and 35.3 ps of `clk_ctrl`'s (limit 100). The ECO stage's swaps took setup from -19.0 to +9.6 ps at SS, but its route left 3 router violations at the south edge, so the final stage took the detailed route (`make signoff ECO=0`), and sign-off on it reads setup -19.0 ps at SS on 13 endpoints, hold -3.0 ps at FF on one scan input and 31 pins over the slew limit at SS. Sign-off prints `SIGNOFF FAIL ptw (not signed off): 25 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`; clock pin slew reads 93.9 ps at TT against 60 on 31 clock pins, worst on the `clk_ctrl` register `u_regs.s_axil_rdata[17]` (R9: 35.4 ps). The clock and slew items were added to the pending list after the run. The project's own checks pass on R11. signoff/pending lists each open item with its figure and cause. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were.
 
 ## Targets and measured results
 
-Every figure below is from run R9 (ECO stage and sign-off at commit 64f0d9c, sign-off's second run at e0be0b3 with the pending row) unless the row names another run.
+Every figure below is from run R11 (synthesis to placement at commit 7f7704b, tree stage at 666e9bd, every later stage and sign-off at 0dee5d1, the final stage on the detailed route) unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 64f0d9c, R9 |
-| Double-hit leaf AR latency | at most 7 cycles | 5 | R9 |
-| BIST run from idle | at most 20,000 cycles | 5,389 (5,383 in BIST_CYCLES on the final netlist) | R9, `make check-bist` |
-| Bench on the RTL | all pass | 16 of 16 items | R9 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R9 |
-| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R9, `make check-reset-x` |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R9 |
-| Line and branch coverage | 90% | pass (3 of 3 items) | R9 |
-| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | +22.4 ps (before the ECO stage -13.7 ps on two macro address pins; R8: +25.1 ps) | R9 |
-| Hold WNS, every mode | not negative | +3.7 ps at FF, +4.9 ps at TT, +10.0 ps at SS; before the ECO stage +0.4 ps, no miss (R8: -1.2 ps at FF) | R9 |
-| Shift mode setup | not negative | +4.70 ns at SS | R9 |
-| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | **54.0 ps, 2 of 1,996 registers over (open)**; R8: 45.7 ps; R10's extracted route after its ECO stage, not signed off: 35.6 ps | R9, R10 |
-| Clock pin slew | 60 ps at TT | 35.4 ps | R9 |
-| Slew and capacitance | Liberty limits | none over at SS, TT or FF, before and after the ECO stage (R8: 4 pins at SS) | R9 |
-| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R9 |
-| Power on the workload | none set | 138.7 mW (macros estimated) | R9 |
-| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R9 |
-| Cells | about 50,000 planned | 55,637 synthesized, 63,576 in the final database | R9 |
-| South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R9, `make check-targets` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 700,905 um | R9 |
-| Scan chains | 16, lengths within 3% | 16 chains; the shift simulation passes (11,744 bits) | R9, `make check-scan-shift` |
-| DRC, LVS, routing | clean | pass, no router violation; the DRC deck ran on 90 of the die's 450 windows, as the sign-off command does for a die of this size, and the routing check reads every wire | R9 |
-| ECO route checked against held wires | no marker, no clock wire changed | 0 markers, 0 of 690 clock nets changed (R9); on R8's route 4 markers, then 0 after keep-outs, and sign-off PASS on that database | R9, E4 |
-| LEF abstract and pin order against the final DEF | agree | pass | R9, `make handoff`, `make check-lef`, `make check-pin-order` |
-| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles | R9, `make check-bist` |
-| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R9, `make check-collar` |
-| Macro clock pins within their registers' arrivals | as planned | pass at SS and FF | R9, `make check-targets` |
-| clk_ctrl mean within clk_core's registers | both corners | +41.0 ps at SS, -0.2 ps at FF, inside | R9, `make check-targets` |
-| SLVT share | at most 28% | 0.91% (577 of 63,576 cells) | R9, `make check-targets` |
-| Hold buffers | none set | 5,246 added by the stages (761 placement, 4,000 tree, 484 global route, 1 ECO; R8: 5,165); at R6's tree stage 38% of them (1,354 of 3,557) sat on input paths, whose minimum input delay of 0 is the plan's assumption for the hub's minimum clock-to-output (run K1) | R9 |
+| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 0dee5d1, R11 |
+| Double-hit leaf AR latency | at most 7 cycles | 5 | R11 |
+| BIST run from idle | at most 20,000 cycles | 5,391 (5,383 in BIST_CYCLES on the final netlist) | R11, `make check-bist` |
+| Bench on the RTL | all pass | 16 of 16 items | R11 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R11 |
+| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R11, `make check-reset-x` |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R11 |
+| Line and branch coverage | 90% | pass: lines 100%, branches 99.8% | R11 |
+| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | **-19.0 ps on 13 of 23,459 endpoints, TNS -112.4 ps (open)**, on the detailed route; the ECO stage's swaps read +9.6 ps, but its route did not close (R9: +22.4 ps) | R11 |
+| Hold WNS, every mode | not negative | **-3.0 ps at FF on one scan input (open)**, +4.7 ps at TT, +6.6 ps at SS (R9: +3.7 ps at FF) | R11 |
+| Shift mode setup | not negative | +4.73 ns at SS | R11 |
+| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | 31.9 ps at SS and 20.7 ps at FF on `clk_core` (R9: 54.0 ps), 35.3 ps on `clk_ctrl` (limit 100 ps) | R11, `make clock-report` |
+| Clock pin slew | 60 ps at TT | **93.9 ps on 31 of 10,723 clock pins, worst `u_regs.s_axil_rdata[17]` (open)**; R9: 35.4 ps | R11 |
+| Slew and capacitance | Liberty limits | **31 pins over at SS, worst 345.9 ps against 320 (open)**, on the detailed route without the ECO stage | R11 |
+| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R11 |
+| Power on the workload | none set | 138.8 mW (macros estimated) | R11 |
+| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R11 |
+| Cells | about 50,000 planned | 55,856 synthesized, 64,266 in the final database | R11 |
+| South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R11, `make check-targets` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 719,671 um | R11 |
+| Scan chains | 16, lengths within 3% | 16 chains of 669 and 670 flops; the shift simulation passes (11,744 bits) | R11, `make check-scan-shift` |
+| DRC, LVS, routing | clean | pass, no router violation; the DRC deck ran on 90 of the die's 450 windows, as the sign-off command does for a die of this size, and the routing check reads every wire | R11 |
+| ECO route checked against held wires | no marker, no clock wire changed | **not closed**: 4 markers on the spliced database, then 4 and 3 router violations at the south edge after keep-outs (R9: 0 markers) | R11 |
+| LEF abstract and pin order against the final DEF | agree | pass | R11, `make handoff`, `make check-lef`, `make check-pin-order` |
+| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles in BIST_CYCLES | R11, `make check-bist` |
+| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R11, `make check-collar` |
+| Macro clock pins within their registers' arrivals | as planned | pass at SS and FF | R11, `make check-targets` |
+| clk_ctrl mean within clk_core's registers | both corners | +9.9 ps at SS, -11.8 ps at FF, inside | R11, `make check-targets` |
+| SLVT share | at most 28% | 1.00% (640 of 64,266 cells) | R11, `make check-targets` |
+| Hold buffers | none set | 4,027 added by the stages (746 placement, 3,259 tree, 22 global route; R9: 5,246) | R11 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R9's synthesis to the tree stage ran at commit 57d6ae1, global route at ce73369, detailed route at 6ca45f2, and the ECO stage, final stage, sign-off and own checks at 64f0d9c; each later commit leaves the earlier stages' scripts as they were, and the build's content stamps show it. The hand-off views and integration notes are still those of release 1.2 (run R8). Later changes to the tree and global-route stages (the register files' `rclk` and `wclk` pins in the hold margin, the macro pins' setup uncertainty, the port-register window and the clock net split) ran in R10 up to extraction only, so a build at a later commit redoes the tree stage and every stage after it.
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R11's synthesis to placement ran at commit 7f7704b, its tree stage at 666e9bd and every later stage, sign-off and the own checks at 0dee5d1; the stage scripts are the same at those commits where a stage ran earlier, and the build's content stamps show it. `make signoff ECO=0` repeats that build, since the ECO stage's route does not close on R11. The hand-off views and the integration notes' tables come from R11.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
