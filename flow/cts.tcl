@@ -193,6 +193,116 @@ clock_tree_synthesis -clk_nets [list clock_core_west clock_core_south clock_core
 lassign [dict get $root_place north] x y
 [dict get $branch_root north] setLocation [expr {round($x)}] [expr {round($y)}]
 
+# TREE BUFFERS AT THEIR LOADS
+# The builder puts a tree's buffers at the branch points of its H-tree, and
+# builds no sink clusters under a small tree: clk_ctrl (177 registers, its
+# sink region 207 um wide) got none. A branch point inside a macro puts
+# the buffer beside it, and on run R11 the four leaves of clk_ctrl's east
+# registers, round (203, 56) um, stood at (125, 34) um: their 40 clock pins
+# were on 75 um of leaf wire and read up to 93.9 ps at TT, against the
+# 60 ps limit. Every builder buffer that clocks registers and whose loads'
+# centre lies more than 10 um from it is therefore moved to that centre,
+# clear of the macros, and so is each buffer above a moved one, by the
+# same rule, so that the levels above follow their loads. Buffers above
+# leaves that stay where the builder put them are not moved.
+proc tree_loads {inst} {
+    set loads {}
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    return $loads
+}
+
+proc builder_buffer {inst} {
+    expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc tree_depth {inst} {
+    if {[dict exists $::tree_depths $inst]} {
+        return [dict get $::tree_depths $inst]
+    }
+    set depth 0
+    foreach iterm [tree_loads $inst] {
+        set load [$iterm getInst]
+        if {[builder_buffer $load]} {
+            set depth [expr {max($depth, [tree_depth $load] + 1)}]
+        }
+    }
+    dict set ::tree_depths $inst $depth
+    return $depth
+}
+
+proc recentre_tree_buffers {limit} {
+    set ::tree_depths [dict create]
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[builder_buffer $inst] && [[[$inst findITerm Y] getNet] getSigType] eq "CLOCK"} {
+            lappend buffers [list [tree_depth $inst] $inst]
+        }
+    }
+    set moved 0
+    set moved_set [dict create]
+    foreach entry [lsort -integer -index 0 $buffers] {
+        lassign $entry depth inst
+        set loads [tree_loads $inst]
+        if {![llength $loads]} {
+            continue
+        }
+        if {$depth > 0} {
+            set follows 0
+            foreach iterm $loads {
+                if {[dict exists $moved_set [$iterm getInst]]} {
+                    set follows 1
+                }
+            }
+            if {!$follows} {
+                continue
+            }
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set master [$inst getMaster]
+        set x [expr {$sum_x / [llength $loads] - [$master getWidth] / 2.0}]
+        set y [expr {$sum_y / [llength $loads] - [$master getHeight] / 2.0}]
+        lassign [$inst getLocation] old_x old_y
+        set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+        if {$distance <= $limit * 1000} {
+            continue
+        }
+        # A point pushed out of one macro can land in the blockage beside
+        # it (the channel between the context pair), so the push repeats.
+        for {set push 0} {$push < 4} {incr push} {
+            lassign [clear_of_macros $x $y] new_x new_y
+            if {$new_x == $x && $new_y == $y} {
+                break
+            }
+            set x $new_x
+            set y $new_y
+        }
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus $status
+        puts [format "CTS: %s (level %d above the registers, %d loads) moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from its loads' centre" \
+            [$inst getName] $depth [llength $loads] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
+        dict set moved_set $inst 1
+        incr moved
+    }
+    puts "CTS: $moved tree buffers moved to their loads' centre"
+}
+recentre_tree_buffers 10
+
 # MACRO CLOCK BUFFERS
 # Each macro clock pin gets a buffer of the leaf size beside it, fed from
 # the net one level above a leaf that clocks the registers launching into
@@ -831,7 +941,10 @@ check_placement -verbose
 # them inside the window (run R10's first tree), so the block is routed
 # after it. Each port register outside the port window is moved to the
 # nearest leaf whose registers all sit within 15 ps of the mean at SS and
-# FF and which has room for it, and the block is routed and read again.
+# FF and which clocks fewer than 24, if that leaf stands within 20 um of
+# it (a leaf's sink cluster is at most 40 um across; a register taken
+# 28 um read 74.6 ps at TT on R11, against the 60 ps clock pin limit), and
+# the block is routed and read again.
 source $root/scripts/clock_report.tcl
 
 proc leaf_spans {latencies clock} {
@@ -985,7 +1098,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
             set best 0
             dict for {leaf span} $spans {
                 lassign $span count worst
-                if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+                if {$leaf eq "-" || $count >= 24 || $worst > 15.0} {
                     continue
                 }
                 lassign [[$block findInst $leaf] getLocation] x y
@@ -997,6 +1110,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
             }
             if {$nearest eq ""} {
                 puts "CTS: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+                continue
+            }
+            if {$best > 20000} {
+                puts [format "CTS: the nearest leaf with room for %s, %s, is %.1f um away, over the 20 um limit; not moved" \
+                    [get_full_name $pin] $nearest [expr {$best / 1000.0}]]
                 continue
             }
             set from [clock_leaf $pin]

@@ -43,7 +43,9 @@ proc read_file {file} {
 # fails. Each round routes its nets in up to four tries: a try whose route
 # leaves a violation releases the signal nets beside it, which the next
 # try routes again with the ECO's own, and a try whose spliced database
-# fails the check gives the next try a keep-out at each marker.
+# fails the check gives the next try a keep-out at each marker, or, where
+# a keep-out would stand by a pin of a routed net, releases the marker's
+# held nets.
 file delete -force $build/7_eco.odb $build/7_eco.spef
 set input_odb $build/7_route.odb
 set input_spef $build/7_route.spef
@@ -76,12 +78,12 @@ for {set round 1} {$round <= 3} {incr round} {
         run_session eco_splice $round $try
         run_session eco_check $round $try
         array set check [read_file $eco_dir/round${round}_check_$try.txt]
-        lappend summary "round $round try $try: 0 router violations, $check(markers) markers and $check(rule) rule spacing violations on the spliced database, $check(keepouts) keep-outs"
+        lappend summary "round $round try $try: 0 router violations, $check(markers) markers and $check(rule) rule spacing violations on the spliced database, $check(keepouts) keep-outs, $check(released) held nets released"
         if {!$check(markers) && !$check(rule)} {
             set clean 1
             break
         }
-        if {!$check(keepouts)} {
+        if {!$check(keepouts) && !$check(released)} {
             break
         }
     }

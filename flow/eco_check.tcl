@@ -170,8 +170,39 @@ dict for {name rects} $routed {
 # stays at least 21 nm from the held corner, against the 20 nm rule.
 # Releasing the held nets instead spread the errors on R8's route: 4
 # markers on try 2, 18 on try 3 with 4 nets released.
+#
+# A keep-out within 200 nm of a pin of a routed net blocks that pin's
+# access: on R11's ECO the keep-outs at two corners beside a NAND2 input
+# of net8766 left the next tries 4 and 3 shorts against them, and the
+# round failed. There the held signal nets of the marker are released
+# instead, and the next try routes them with the ECO's own.
+proc routed_pin_boxes {routed} {
+    set boxes {}
+    set pad [ord::microns_to_dbu 0.2]
+    foreach name [dict keys $routed] {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+                [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}] [[$iterm getInst] getName]]
+        }
+    }
+    return $boxes
+}
+
+proc near_pin {boxes xl yl xh yh} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1 name
+        if {$xl <= $x1 && $xh >= $x0 && $yl <= $y1 && $yh >= $y0} {
+            return $name
+        }
+    }
+    return ""
+}
+
+set pin_boxes [routed_pin_boxes $routed]
 set keepouts {}
 set held {}
+set to_release {}
 dict for {marker nets} $markers {
     lassign $marker type layer box
     set others {}
@@ -188,20 +219,40 @@ dict for {marker nets} $markers {
         error "cannot read the marker box $box"
     }
     set pad 3
-    lappend keepouts [list $layer [expr {round([ord::microns_to_dbu $x0]) - $pad}] [expr {round([ord::microns_to_dbu $y0]) - $pad}] \
+    set keepout [list $layer [expr {round([ord::microns_to_dbu $x0]) - $pad}] [expr {round([ord::microns_to_dbu $y0]) - $pad}] \
         [expr {round([ord::microns_to_dbu $x1]) + $pad}] [expr {round([ord::microns_to_dbu $y1]) + $pad}]]
+    set pin_owner [near_pin $pin_boxes {*}[lrange $keepout 1 end]]
+    set releasable {}
+    foreach net_name $others {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+            lappend releasable $net_name
+        }
+    }
+    if {$pin_owner ne "" && [llength $releasable] == [llength $others]} {
+        puts "ECO: marker $type on $layer at $box lies by a pin of $pin_owner; [join $releasable {, }] released instead of a keep-out"
+        lappend to_release {*}$releasable
+        continue
+    }
+    lappend keepouts $keepout
 }
+set to_release [lsort -unique $to_release]
 if {!$plant} {
     set channel [open $eco_dir/round${round}_keepouts.txt a]
     foreach keepout $keepouts {
         puts $channel $keepout
     }
     close $channel
+    if {[llength $to_release]} {
+        set channel [open $eco_dir/round${round}_released.txt a]
+        puts $channel [join $to_release \n]
+        close $channel
+    }
 }
 
 set lines [list "round $round try $try: [dict size $routed] routed nets checked,\
     [dict size $markers] router markers, [llength $rule_violations] rule spacing violations\
-    against $rule_nets rule nets, [llength $keepouts] keep-outs for the next try"]
+    against $rule_nets rule nets, [llength $keepouts] keep-outs and [llength $to_release] held nets released for the next try"]
 dict for {marker nets} $markers {
     lappend lines "  marker [lindex $marker 0] on [lindex $marker 1] at [lindex $marker 2]: $nets"
 }
@@ -217,5 +268,5 @@ close $channel
 puts [join $lines \n]
 
 set channel [open $eco_dir/round${round}_check_$try.txt w]
-puts $channel [list markers [dict size $markers] rule [llength $rule_violations] keepouts [llength $keepouts]]
+puts $channel [list markers [dict size $markers] rule [llength $rule_violations] keepouts [llength $keepouts] released [llength $to_release]]
 close $channel

@@ -62,11 +62,56 @@ proc collar_output_nets {} {
     return $nets
 }
 
+# The band under the completion-buffer pair, 6 um high, is where the
+# detailed router takes its longest detours. On R11 net8766, a repair
+# buffer's net to 56 gates under both macros, passed this stage's 20%
+# margin and read 345.9 ps extracted at SS, over the 320 ps limit. Nets
+# into cells in the band are therefore repaired once more with a 35%
+# margin.
+proc band_nets {} {
+    set left 1e12
+    set right 0
+    set top 1e12
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match *u_cbuf_ram_* [$inst getName]]} {
+            set box [$inst getBBox]
+            set left [expr {min($left, [$box xMin])}]
+            set right [expr {max($right, [$box xMax])}]
+            set top [expr {min($top, [$box yMin])}]
+        }
+    }
+    if {$right == 0} {
+        error "band_nets: no completion-buffer macro found"
+    }
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < $left || $x > $right || $y > $top} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets $net 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
 proc repair_slew_margins {} {
     unset_case_analysis [get_ports {scan_en scan_mode}]
     repair_design -slew_margin 20
     set held [hold_nets_but [collar_output_nets]]
     repair_design -slew_margin 30
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set held [hold_nets_but [band_nets]]
+    repair_design -slew_margin 35
     foreach net $held {
         $net setDoNotTouch 0
     }
@@ -152,7 +197,11 @@ global_route -end_incremental -congestion_report_file $build/reports/groute_cong
 # clk_core mean on the tree stage's route and +41.1 ps at SS on this
 # stage's, from its first route on. A port register outside its window is therefore
 # moved, as in the tree stage, to the nearest leaf whose registers all sit
-# within 15 ps of the mean at SS and FF and which clocks fewer than 22.
+# within 15 ps of the mean at SS and FF and which clocks fewer than 24, if
+# that leaf stands within 20 um of it. R11's trim took two beat registers
+# to a leaf 28 um away, since the leaf 6 um away was full at 22, and their
+# clock pins read 74.6 ps at TT against the 60 ps limit; a leaf's sink
+# cluster is at most 40 um across.
 # The trim runs after the repair rounds: odb moves made ahead of a repair
 # stopped it with EST-0104 (inconsistent parasitics state) in a trial on
 # R11's tree database. The moved registers' paths are repaired for hold
@@ -228,7 +277,7 @@ proc trim_port_registers {latencies port_offsets} {
             set best 0
             dict for {leaf span} $spans {
                 lassign $span count worst
-                if {$leaf eq "-" || $count >= 22 || $worst > 15.0} {
+                if {$leaf eq "-" || $count >= 24 || $worst > 15.0} {
                     continue
                 }
                 lassign [[$block findInst $leaf] getLocation] x y
@@ -240,6 +289,11 @@ proc trim_port_registers {latencies port_offsets} {
             }
             if {$nearest eq ""} {
                 puts "PTW: no leaf within 15 ps of the mean has room for [get_full_name $pin]"
+                continue
+            }
+            if {$best > 20000} {
+                puts [format "PTW: the nearest leaf with room for %s, %s, is %.1f um away, over the 20 um limit; not moved" \
+                    [get_full_name $pin] $nearest [expr {$best / 1000.0}]]
                 continue
             }
             set from [clock_leaf $pin]
@@ -309,6 +363,24 @@ for {set pass 0} {$pass < 2} {incr pass} {
     global_route -end_incremental -congestion_report_file $build/reports/groute_congestion_final.rpt
     estimate_parasitics -global_routing
 }
+
+# CLOCK PIN SLEW
+# Sign-off holds every register and macro clock pin to 60 ps at TT. The
+# slowest at SS on this route are reported, so that a tree or a trim that
+# leaves a pin on a long leaf wire is read here and not first at sign-off.
+set clock_pin_slews {}
+foreach pin [get_pins -hierarchical {*/CLK */clk */rclk */wclk}] {
+    lappend clock_pin_slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set clock_pin_slews [lsort -real -decreasing -index 0 $clock_pin_slews]
+set over 0
+foreach entry $clock_pin_slews {
+    if {[lindex $entry 0] > 60.0} {
+        incr over
+    }
+}
+puts [format "PTW: clock pin slew at SS, %d of %d pins over 60 ps; slowest %s" $over [llength $clock_pin_slews] \
+    [join [lmap entry [lrange $clock_pin_slews 0 4] {format "%s %.1f ps" [lindex $entry 1] [lindex $entry 0]}] ", "]]
 
 set timing_report $build/reports/groute_timing.rpt
 report_worst_slack -max -digits 1 > $timing_report
