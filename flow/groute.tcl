@@ -64,10 +64,10 @@ proc collar_output_nets {} {
 
 # The band under the completion-buffer pair, 6 um high, is where the
 # detailed router takes its longest detours. On R11 net8766, a repair
-# buffer's net to 56 gates under both macros, passed this stage's 20%
-# margin and read 345.9 ps extracted at SS, over the 320 ps limit. Nets
-# into cells in the band are therefore repaired once more with a 35%
-# margin.
+# buffer's net to 55 gates under both macros, read 248.2 ps at SS on a
+# global route of the stage's database, inside the 20% margin, and 345.9 ps
+# extracted (1.39 times), over the 320 ps limit. Nets into cells in the
+# band are therefore repaired once more with a 45% margin.
 proc band_nets {} {
     set left 1e12
     set right 0
@@ -111,7 +111,7 @@ proc repair_slew_margins {} {
         $net setDoNotTouch 0
     }
     set held [hold_nets_but [band_nets]]
-    repair_design -slew_margin 35
+    repair_design -slew_margin 45
     foreach net $held {
         $net setDoNotTouch 0
     }
