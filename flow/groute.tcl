@@ -197,11 +197,14 @@ global_route -end_incremental -congestion_report_file $build/reports/groute_cong
 # clk_core mean on the tree stage's route and +41.1 ps at SS on this
 # stage's, from its first route on. A port register outside its window is therefore
 # moved, as in the tree stage, to the nearest leaf whose registers all sit
-# within 15 ps of the mean at SS and FF and which clocks fewer than 24, if
+# within 15 ps of the mean at SS and FF and which clocks fewer than 26, if
 # that leaf stands within 20 um of it. R11's trim took two beat registers
 # to a leaf 28 um away, since the leaf 6 um away was full at 22, and their
 # clock pins read 74.6 ps at TT against the 60 ps limit; a leaf's sink
-# cluster is at most 40 um across.
+# cluster is at most 40 um across. The tree stage allows 24 registers a
+# leaf; this stage's trim is the last before the window check stops the
+# flow, and on R12's first global route the fifth beat register found the
+# leaf 5 um away full at 24 and the next one 26.7 um away.
 # The trim runs after the repair rounds: odb moves made ahead of a repair
 # stopped it with EST-0104 (inconsistent parasitics state) in a trial on
 # R11's tree database. The moved registers' paths are repaired for hold
@@ -277,7 +280,7 @@ proc trim_port_registers {latencies port_offsets} {
             set best 0
             dict for {leaf span} $spans {
                 lassign $span count worst
-                if {$leaf eq "-" || $count >= 24 || $worst > 15.0} {
+                if {$leaf eq "-" || $count >= 26 || $worst > 15.0} {
                     continue
                 }
                 lassign [[$block findInst $leaf] getLocation] x y
