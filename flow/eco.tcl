@@ -65,7 +65,17 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $status - cells nets
     file delete $eco_dir/round${round}_released.txt $eco_dir/round${round}_keepouts.txt
     set clean 0
-    for {set try 1} {$try <= $max_tries} {incr try} {
+    # A round of threshold swaps only changes no pin, so it has no net to
+    # route (run R12's first ECO: 21 swaps; the router stopped with
+    # DRT-0626 on an empty guide set). Its database is spliced with no
+    # wires, and the clock wires and timing are read as for any round.
+    if {$nets == 0} {
+        close [open $eco_dir/round${round}_wires.txt w]
+        run_session eco_splice $round 1
+        lappend summary "round $round: no net to route"
+        set clean 1
+    }
+    for {set try 1} {!$clean && $try <= $max_tries} {incr try} {
         run_session eco_route $round $try
         lassign [read_file $eco_dir/round${round}_route.txt] - violations - released
         if {$violations} {
