@@ -194,13 +194,11 @@ lassign [dict get $root_place north] x y
 [dict get $branch_root north] setLocation [expr {round($x)}] [expr {round($y)}]
 
 # TREE BUFFERS AT THEIR LOADS
-# The builder puts a tree's buffers at the branch points of its H-tree, and
-# builds no sink clusters under a small tree: clk_ctrl (177 registers, its
-# sink region 207 um wide) got none. A branch point inside a macro puts
-# the buffer beside it, and on run R11 the four leaves of clk_ctrl's east
-# registers, round (203, 56) um, stood at (125, 34) um: their 40 clock pins
-# were on 75 um of leaf wire and read up to 93.9 ps at TT, against the
-# 60 ps limit. Every builder buffer that clocks registers and whose loads'
+# The builder builds no sink clusters under a small tree: clk_ctrl (177
+# registers, its sink region 207 um wide) got none, and on run R11 the four
+# leaves of clk_ctrl's east registers, round (203, 56) um, stood at
+# (125, 34) um: their 29 clock pins were on 75 um or more of leaf wire and
+# read up to 93.9 ps at TT, against the 60 ps limit. Every builder buffer that clocks registers and whose loads'
 # centre lies more than 10 um from it is therefore moved to that centre,
 # clear of the macros, and so is each buffer above a moved one, by the
 # same rule, so that the levels above follow their loads. Buffers above
