@@ -3,9 +3,9 @@ Wickerel-PTW integration notes
 
 Wickerel-PTW is a flat hard block that sits on the north side of the translation hub, with its south edge abutting the hub. It has one supply, two related clocks, two synchronous resets, and test pins that the chip test controller drives from the north. What each port carries and when is specified in *Wickerel-PTW interface*; how the block is built is in *Wickerel-PTW implementation plan*. This note gives what the chip needs to place, connect, clock, reset, power and test the block.
 
-The block is not signed off. Release 1.0 was built by run R4 on the frozen outline, release 1.1 by run R7, and release 1.2 by run R8. Every figure below comes from run R11, which builds the current RTL (the settings record, held ``bist_start`` edges and the BIST result pins on ``clk_ctrl``) and whose hand-off views are written one for each mode and corner (see `Hand-off views`_). R11 is not a release, since it misses setup and hold on its detailed route. `What is not signed off`_ lists what is still open.
+Run R12 passes sign-off in all three modes (``SIGNOFF PASS``). Release 1.0 was built by run R4 on the frozen outline, release 1.1 by run R7, and release 1.2 by run R8. Every figure below comes from run R12, which builds the current RTL (the settings record, held ``bist_start`` edges and the BIST result pins on ``clk_ctrl``) and whose hand-off views are written one for each mode and corner (see `Hand-off views`_). R12 is not a release: the release run of the sign-off command was not made on it. `What is not signed off`_ lists what the block's sign-off does not cover.
 
-The outline, pin, supply and port budget tables are generated from a build's final database and timing views by ``make integration-figures RUN=...``, here from run R11.
+The outline, pin, supply and port budget tables are generated from a build's final database and timing views by ``make integration-figures RUN=...``, here from run R12.
 
 Outline and placement
 ---------------------
@@ -49,9 +49,9 @@ The block has one supply (``VDD``, timed at 0.63 V at SS and 0.77 V at FF) and g
    :start-after: .. begin supply
    :end-before: .. end supply
 
-The block takes the whole 3% static IR-drop limit of the specification (18.9 mV per rail) inside its own grid, measured from its M9 pins with ideal supplies there. Run R11 measured 1.87% (13.1 mV), within the limit. The drop of the chip grid up to those pins adds to it, so the chip must hold that drop within its own share of the chip's limit. No share for the chip grid is set in this block's specification.
+The block takes the whole 3% static IR-drop limit of the specification (18.9 mV per rail) inside its own grid, measured from its M9 pins with ideal supplies there. Run R12 measured 1.87% (13.1 mV), within the limit. The drop of the chip grid up to those pins adds to it, so the chip must hold that drop within its own share of the chip's limit. No share for the chip grid is set in this block's specification.
 
-Run R11 drew 138.8 mW on the workload of the testbench, about 220 mA, of which the macros' share is an estimate from their views.
+Run R12 drew 138.8 mW on the workload of the testbench, about 220 mA, of which the macros' share is an estimate from their views.
 
 Clocks
 ------
@@ -141,7 +141,7 @@ Hand-off views
    * - ``ptw_pins.txt``
      - Pin order: south and north pins from west to east, west pins from south to north, each with its layer and centre
 
-The block's timing target is setup at SS in all three modes and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Each timing view is written in an openroad session of its own, with one mode's constraints and one corner loaded, on the final layout and its extraction. The chip times each mode with that mode's views. The views are written without the constraints' port driver, so each input has an ideal edge and the chip adds its own drivers. Their arcs start at the clock pins, so they include the insertion delay. The BIST constraints equal the functional ones at the ports, so in run R11 the ``bist`` views differ from the ``func`` views only in their library names.
+The block's timing target is setup at SS in all three modes and hold at SS and FF, with 5% OCV, 30 ps setup and 8 ps hold uncertainty. Each timing view is written in an openroad session of its own, with one mode's constraints and one corner loaded, on the final layout and its extraction. The chip times each mode with that mode's views. The views are written without the constraints' port driver, so each input has an ideal edge and the chip adds its own drivers. Their arcs start at the clock pins, so they include the insertion delay. The BIST constraints equal the functional ones at the ports, so in run R12 the ``bist`` views differ from the ``func`` views only in their library names.
 
 Port budgets
 ------------
@@ -152,7 +152,7 @@ Each group of ports has the external delay of *Wickerel-PTW implementation plan*
 * For an input, the view needs its setup constraint plus the mean register arrival. For an output, it needs its clock-to-output delay at 4 fF less the mean arrival.
 * Hold slack is the mean arrival less the hold constraint and 8 ps for an input, and the clock-to-output delay less the mean arrival and 8 ps for an output, with 0 ps minimum external delay. A view carries one clock-to-output delay per corner, the late one, so the output hold figures are slightly optimistic. Hold at the output pins is also checked in the block's own timing.
 
-Every port of a group must have its arcs at both corners, unless the layout ties it to a constant, leaves it unread, or the mode holds it by case analysis. Those ports are listed in the last table. The table script stops without writing a table if any other port lacks an arc. The figures below are from run R11.
+Every port of a group must have its arcs at both corners, unless the layout ties it to a constant, leaves it unread, or the mode holds it by case analysis. Those ports are listed in the last table. The table script stops without writing a table if any other port lacks an arc. The figures below are from run R12.
 
 .. include:: port_budgets.inc
    :end-before: .. begin clocks
@@ -170,7 +170,7 @@ The chip test controller drives the north pins.
      - Use
    * - ``scan_en``, ``scan_mode``
      - shift
-     - Both 1 to shift, both 0 in functional use and during BIST. Both are held by case analysis in every mode, so no view times them, and the netlist of run R11 does not read ``scan_mode``.
+     - Both 1 to shift, both 0 in functional use and during BIST. Both are held by case analysis in every mode, so no view times them, and the netlist of run R12 does not read ``scan_mode``.
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - shift
      - 16 chains of 669 and 670 flops, shifted at 100 MHz with both clocks at 10 ns, 6.7 us a load. Each pin has a 4 ns budget. ``scan_out`` is 0 while ``scan_en`` is 0.
@@ -191,8 +191,8 @@ The kit's SRAM views are typical-only, so every figure that involves a macro is 
 What is not signed off
 ----------------------
 
-* The block has not passed sign-off. Run R11 misses setup by 19.0 ps at SS (TNS -112.4 ps) and hold by 3.0 ps at FF on one scan input, on its detailed route: the ECO stage's swaps and hold buffers met both, but its route left 3 router violations at the south edge, so its database was not used. Clock pin slew reads 93.9 ps at TT against 60 on 31 clock pins, worst on the ``clk_ctrl`` register ``u_regs.s_axil_rdata[17]``, and 31 signal pins are over the 320 ps slew limit at SS. IR drop, DRC, LVS and the gate-level runs pass.
-* The port registers lie within 31.9 ps of the mean clock arrival of ``clk_core`` at SS (20.7 ps at FF) and within 35.3 ps of ``clk_ctrl``'s, on run R11's extracted route.
-* The clock insertion delays that the hub sees are those of the views written from run R11's database: clk_core 320.4 ps and clk_ctrl 277.0 ps mean register arrival at SS from an ideal edge.
-* The pin-order and abstract checks pass on run R11's database.
+* Sign-off passes on run R12 in all three modes: setup +18.8 ps at SS, hold +3.4 ps at FF, no pin over its slew or capacitance limit, clock pin slew 34.0 ps at TT (limit 60), IR drop, DRC, LVS and the gate-level runs. R12 is not a release.
+* The port registers lie within 26.2 ps of the mean clock arrival of ``clk_core`` at SS (23.0 ps at FF) and within 31.0 ps of ``clk_ctrl``'s, on run R12's extracted route.
+* The clock insertion delays that the hub sees are those of the views written from run R12's database: clk_core 312.8 ps and clk_ctrl 291.5 ps mean register arrival at SS from an ideal edge.
+* The pin-order and abstract checks pass on run R12's database.
 * Abutment with the hub, the chip grid's IR drop up to the block's pins and the skew between ``clk_core`` and ``clk_ctrl`` at the block's pins are not checked at block level.

@@ -535,7 +535,7 @@ The context pair stands a quarter of the core width in from the west edge and co
 * ``clk_core``, ``clk_ctrl``, ``rst_core_n`` and ``rst_ctrl_n`` are the four southmost west pins, in that order from the south, inside the 8 um band between the south edge and the context pair.
 * A ``BUFx16f`` beside the ``clk_core`` pin drives the trunk east through that band to a ``BUFx16f`` repeater 6 um past the pair's east side. The repeater feeds the root of the east tree, a ``BUFx16f`` at the mean position of the registers east of the pair (moved out of any macro or pin channel and a 3 um margin).
 * The trunk also feeds three small trees that keep clear of the pair: the registers west of it, those in the band under it, and those in the band over it. Each root is a ``BUFx16f`` at the mean position of its registers, except the root over the pair, which stands 4 um west of the pair's west side so that its feed runs up the west side and not across the pair. In run C1's placement the four trees take 1,872, 240, 144 and 8,314 registers.
-* The tree builder makes the four ``clk_core`` trees under these roots and the ``clk_ctrl`` tree under its pin, in ``BUFx12`` with a ``BUFx16f`` root, with leaf clusters of at most 20 registers within 40 um. A small tree gets no clusters, and its H-tree leaves can stand far from their registers where a branch point falls in a macro: in run R11 the four leaves of ``clk_ctrl``'s east registers stood 75 to 100 um from them, and 31 clock pins read up to 93.9 ps at TT against the 60 ps limit. A builder buffer that clocks registers more than 10 um from its loads' centre is therefore moved to that centre, out of any macro, and each buffer above a moved one follows its own loads by the same rule.
+* The tree builder makes the four ``clk_core`` trees under these roots and the ``clk_ctrl`` tree under its pin, in ``BUFx12`` with a ``BUFx16f`` root, with leaf clusters of at most 20 registers within 40 um. A small tree gets no clusters, and its H-tree leaves can stand far from their registers: in run R11 the four leaves of ``clk_ctrl``'s east registers stood 75 to 100 um from them, and 31 clock pins read up to 93.9 ps at TT against the 60 ps limit. A builder buffer that clocks registers more than 10 um from its loads' centre is therefore moved to that centre, out of any macro, and each buffer above a moved one follows its own loads by the same rule.
 * The 24 macro clock pins leave the net while the trees are built. Each then gets a ``BUFx12`` beside the pin, fed from the net one level above the nearest leaf buffer that clocks one of the pin's own registers (those its data pins reach). ``BUFx4`` stages ahead of that buffer bring the pin to the middle of its registers' arrivals at SS and FF.
 * The five trees (four of ``clk_core`` and one of ``clk_ctrl``) are balanced on their mean register arrival by chains of ``BUFx4`` stages just ahead of the early roots, first on placement estimates and then once more on a global route of the whole block inside the tree stage. The stages are cells and the east tree has more wire, so a staged tree that matches the east tree at SS arrives before it at FF. Each tree therefore takes the stage count that brings the larger of its two offsets lowest, hold repair covers what is left, and the clock report gives it.
 * After its timing repair the tree stage routes the whole block. A tree net whose loads read over 280 ps of slew on that route (limit 320 ps at SS) gets a copy of its driver, fed from the same input net and placed among those loads: in run R10 the level-5 net that feeds the band under the completion-buffer pair reached three leaf inputs at 348 ps round the pair. The port registers are then read on a new global route. The placement estimate does not see a tree net that must go round a macro: in run R9 the level-5 net that feeds the band under the completion-buffer pair routed at 56 fF against 20 fF estimated, and its leaf's two beat registers read -12.7 ps from the ``clk_core`` mean on placement estimates, +51.3 ps on the global route and +54.0 ps extracted. Sign-off holds every port register within 5% of its clock's period of the mean (50 ps on ``clk_core``, 100 ps on ``clk_ctrl``), and from the global route to the extraction of runs R8 and R9 a port register's offset moved by up to +19.4 ps at SS (+16.9 at FF, the south branch) and by down to -9.5 ps (-7.8 at FF, east leaves). A port register outside -40 to +30 ps of the mean on ``clk_core`` (-90 to +80 ps on ``clk_ctrl``) at SS or FF on that route is moved to the nearest leaf whose registers all lie within 15 ps of the mean at both corners and which clocks fewer than 24 registers (26 in the global-route stage's trim, the last before the window check), if that leaf stands within 20 um of it (run R11's global-route trim took two beat registers to a leaf 28 um away, and their clock pins read 74.6 ps at TT), and the block is routed and read again, up to three times, since a move changes the loads of two leaves. The global-route stage's own route can still differ, so that stage trims the same way after its repair rounds and repairs hold once more where the estimator allows it (in run R11 the five beat registers under the completion-buffer pair read at most +18.1 ps on the tree stage's route and +41.1 ps on the global-route stage's). The tree stage and the global-route stage stop when a port register is still outside that window. Only the moved registers change leaf. A moved register's paths to and from its old leafmates gain or lose that leaf's offset (about 60 ps at SS for R9's two beat registers, which capture ``m_axi_rdata`` and launch into the write data of both completion-buffer macros, and whose scan hops to and from the capture registers beside them change by as much), and the global-route stage repairs them like any other path.
@@ -552,7 +552,7 @@ Routing
 
 Global routing keeps the platform's 25% reserve on M2 to M7, and timing is repaired with the global-route parasitics before filler and decap cells go in and detailed routing starts. Signals use M2 to M7, since M1 holds the rails and the cell pins. The global-route stage loads SS, TT and FF, and repairs hold with margins taken from the estimate's measured loss against extraction: 12 ps on every endpoint, 18 ps at each macro clock pin and 17 ps on the ``miss_data`` input paths (run H2), and 40 ps on scan hops between clock branches (run H1). It reads every incremental route and repairs again while slew or capacitance is left or setup is under 20 ps (run S3). Slew is repaired with a 20% margin on every net, 25% on the collar inputs and 30% on the collar outputs, and 45% on the nets into cells in the band under the completion-buffer pair, where run R11's net8766 read 248.2 ps on the global route and 345.9 ps extracted (1.39 times). The stage reports its slowest clock pins at SS.
 
-An ECO stage then repairs only what the extracted route still fails (hold under 3 ps at SS, TT and FF in every mode, slew and capacitance at SS), with every unchanged cell locked. The changed nets are routed in a scratch session in which every other net is held as special wiring, and their wires are spliced into the database. The router checks no corner-to-corner spacing against special wiring, so each splice is checked with the router's checker on the real database, and a marker between a routed and a held wire becomes a keep-out for another try (run E4), except where the keep-out would stand within 200 nm of a routed net's pin: there the marker's held signal nets are released and routed with the ECO's own in the next try (in run R11 two keep-outs beside a gate input of net8766 blocked its pin, and the round failed); held clock-rule wires are widened by their rule's extra spacing in the scratch session. The stage writes no database unless its check, timing, slew and the clock wires pass, and the final stage takes it (``ECO ?= 1``). Extraction runs in a session of its own and its SPEF is read into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
+An ECO stage then repairs only what the extracted route still fails (hold under 3 ps at SS, TT and FF in every mode, slew and capacitance at SS), with every unchanged cell locked. The changed nets are routed in a scratch session in which every other net is held as special wiring, and their wires are spliced into the database. The router checks no corner-to-corner spacing against special wiring, so each splice is checked with the router's checker on the real database, and a marker between a routed and a held wire becomes a keep-out for another try (run E4), except where the keep-out would stand within 200 nm of a routed net's pin: there the marker's held signal nets are released and routed with the ECO's own in the next try (in run R11 two keep-outs beside a gate input of net8766 blocked its pin, and the round failed); held clock-rule wires are widened by their rule's extra spacing in the scratch session. A round of threshold swaps alone changes no pin and is spliced without a route. The stage writes no database unless its check, timing, slew and the clock wires pass, and the final stage takes it (``ECO ?= 1``). Extraction runs in a session of its own and its SPEF is read into each corner, and the final report does the same through a wrapper of the extraction command, so that both time the routed block as sign-off does (runs T1 and E1).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -409,5 +409,15 @@ Each row is one run of the flow or of the bench that decided something. Timing i
      - 0 (router); ECO route 3
      - 23,783
      - `R11: the four RTL repairs laid out from a clean build <r11_repairs_layout.rst>`_
+   * - R12
+     - sign-off, SIGNOFF PASS; R11's placement with the tree stage's move of far leaves, the trims' 20 um limit, the band nets' 45% slew margin and the ECO check's release by a routed pin
+     - +18.8 at sign-off (+2.6 extracted before the ECO stage's 21 threshold swaps; +30.6 at global route)
+     - 0
+     - +3.4 at FF, +5.9 at TT, +10.5 at SS
+     - 5,216 (746 placement, 3,959 tree, 511 global route)
+     - none
+     - 0 (router; the ECO round rerouted no net)
+     - 23,783 (R11's placement)
+     - `R12: R11's four sign-off misses mended in the flow <r12_four_misses.rst>`_
 
 Area is the flow's design area of cells and macros after placement, and for R1 and R6 the sign-off run's cell area (fill and taps left out) plus the macros.

@@ -2,50 +2,50 @@
 
 Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It takes the translation misses of the NIC's translation hub, looks each one up in a 512-region context cache and in an upper (1 GB span) and a lower (2 MB span) walk-cache level, reads the missing levels of the NIC's four-level region tables from host memory over an AXI4 read port, and returns the physical address, page size, rights and fault code with the miss's own tag. Up to 64 walks run at once, and misses to a span that a live walk is reading join that walk. It is one flat ASAP7 block at 1.0 GHz (SS, 0.63 V, 100 C) with about 56,000 cells, 22 SRAM macros behind BIST collars, 16 scan chains, and an AXI4-Lite register port on a 500 MHz control clock.
 
-![Routed layout of run R11](runs/ptw_r11.png)
+![Routed layout of run R12](runs/ptw_r12.png)
 
-The picture shows the routed layout of run R11 (its detailed route, which the final stage took), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r9.png shows run R9, runs/ptw_r8.png run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
+The picture shows the final layout of run R12 (the ECO stage's database), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r11.png shows run R11 (its detailed route), runs/ptw_r9.png run R9, runs/ptw_r8.png run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Release 1.2 (run R8) is the latest release, and the block is not signed off.** Run R11 (runs/r11_repairs_layout.rst) lays out the current RTL from an empty build folder: four repairs at the control side and the host read port (run B7: a LOAD record that only the control side's own LOAD sets, `bist_start` edges held while a command runs, stray beats counted through the walk clear after the memory test, and `bist_done` and `bist_fail` launched from `clk_ctrl` flops with a 1.0 ns budget), with the port-register window set by clock and a second port-register trim in the global-route stage. Its extracted route holds the port registers within 31.9 ps of the `clk_core` mean at SS (limit 50; R9: 54.0) and 35.3 ps of `clk_ctrl`'s (limit 100). The ECO stage's swaps took setup from -19.0 to +9.6 ps at SS, but its route left 3 router violations at the south edge, so the final stage took the detailed route (`make signoff ECO=0`), and sign-off on it reads setup -19.0 ps at SS on 13 endpoints, hold -3.0 ps at FF on one scan input and 31 pins over the slew limit at SS. Sign-off prints `SIGNOFF FAIL ptw (not signed off): 25 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record`; clock pin slew reads 93.9 ps at TT against 60 on 31 clock pins, worst on the `clk_ctrl` register `u_regs.s_axil_rdata[17]` (R9: 35.4 ps). The clock and slew items were added to the pending list after the run. The project's own checks pass on R11. signoff/pending lists each open item with its figure and cause. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were.
+**Run R12 is signed off: `signoff run` printed `SIGNOFF PASS ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks pass on its final netlist and database.** Release 1.2 (run R8) is the latest release; R12 is not a release, and `signoff run --release` was not run on it. Run R12 (runs/r12_four_misses.rst) lays out the current RTL, with the four repairs of run B7 (a LOAD record that only the control side's own LOAD sets, `bist_start` edges held while a command runs, stray beats counted through the walk clear after the memory test, and `bist_done` and `bist_fail` launched from `clk_ctrl` flops), with the flow mended where run R11 missed four sign-off items. The tree stage moves a builder buffer that stands more than 10 um from the registers it clocks to their centre (R11's `clk_ctrl` tree had four leaves 75 to 100 um from their registers, whose clock pins read 93.9 ps at TT against 60); the port-register trims take a register only to a leaf within 20 um; the global-route stage repairs the nets in the band under the completion-buffer pair with a 45% slew margin (R11's net8766 read 1.39 times its global-route slew once extracted); the ECO check releases held nets where a keep-out would block a routed pin (R11's ECO route failed on such keep-outs); and an ECO round of threshold swaps alone is spliced without a route. On R12's extracted route setup reads +2.6 ps at SS and hold +3.4 ps at FF before the ECO stage, whose 21 threshold swaps take setup to +18.8 ps at sign-off; clock pin slew reads 34.0 ps at TT, and no pin is over its slew limit. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were.
 
 ## Targets and measured results
 
-Every figure below is from run R11 (synthesis to placement at commit 7f7704b, tree stage at 666e9bd, every later stage and sign-off at 0dee5d1, the final stage on the detailed route) unless the row names another run.
+Every figure below is from run R12 (synthesis to placement at commit 7f7704b, R11's databases, which the content stamps kept; tree stage at cb5e964; global and detailed route at 2adecf7; the ECO stage, the final stage, sign-off and the own checks at 5dbc206) unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 0dee5d1, R11 |
-| Double-hit leaf AR latency | at most 7 cycles | 5 | R11 |
-| BIST run from idle | at most 20,000 cycles | 5,391 (5,383 in BIST_CYCLES on the final netlist) | R11, `make check-bist` |
-| Bench on the RTL | all pass | 16 of 16 items | R11 |
-| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R11 |
-| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R11, `make check-reset-x` |
-| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R11 |
-| Line and branch coverage | 90% | pass: lines 100%, branches 99.8% | R11 |
-| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | **-19.0 ps on 13 of 23,459 endpoints, TNS -112.4 ps (open)**, on the detailed route; the ECO stage's swaps read +9.6 ps, but its route did not close (R9: +22.4 ps) | R11 |
-| Hold WNS, every mode | not negative | **-3.0 ps at FF on one scan input (open)**, +4.7 ps at TT, +6.6 ps at SS (R9: +3.7 ps at FF) | R11 |
-| Shift mode setup | not negative | +4.73 ns at SS | R11 |
-| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | 31.9 ps at SS and 20.7 ps at FF on `clk_core` (R9: 54.0 ps), 35.3 ps on `clk_ctrl` (limit 100 ps) | R11, `make clock-report` |
-| Clock pin slew | 60 ps at TT | **93.9 ps on 31 of 10,723 clock pins, worst `u_regs.s_axil_rdata[17]` (open)**; R9: 35.4 ps | R11 |
-| Slew and capacitance | Liberty limits | **31 pins over at SS, worst 345.9 ps against 320 (open)**, on the detailed route without the ECO stage | R11 |
-| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R11 |
-| Power on the workload | none set | 138.8 mW (macros estimated) | R11 |
-| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R11 |
-| Cells | about 50,000 planned | 55,856 synthesized, 64,266 in the final database | R11 |
-| South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R11, `make check-targets` |
-| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 719,671 um | R11 |
-| Scan chains | 16, lengths within 3% | 16 chains of 669 and 670 flops; the shift simulation passes (11,744 bits) | R11, `make check-scan-shift` |
-| DRC, LVS, routing | clean | pass, no router violation; the DRC deck ran on 90 of the die's 450 windows, as the sign-off command does for a die of this size, and the routing check reads every wire | R11 |
-| ECO route checked against held wires | no marker, no clock wire changed | **not closed**: 4 markers on the spliced database, then 4 and 3 router violations at the south edge after keep-outs (R9: 0 markers) | R11 |
-| LEF abstract and pin order against the final DEF | agree | pass | R11, `make handoff`, `make check-lef`, `make check-pin-order` |
-| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles in BIST_CYCLES | R11, `make check-bist` |
-| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R11, `make check-collar` |
-| Macro clock pins within their registers' arrivals | as planned | pass at SS and FF | R11, `make check-targets` |
-| clk_ctrl mean within clk_core's registers | both corners | +9.9 ps at SS, -11.8 ps at FF, inside | R11, `make check-targets` |
-| SLVT share | at most 28% | 1.00% (640 of 64,266 cells) | R11, `make check-targets` |
-| Hold buffers | none set | 4,027 added by the stages (746 placement, 3,259 tree, 22 global route; R9: 5,246) | R11 |
+| Leaf reads per 1,000 cycles (bench workload) | at least 250 | 306 | 5dbc206, R12 |
+| Double-hit leaf AR latency | at most 7 cycles | 5 | R12 |
+| BIST run from idle | at most 20,000 cycles | 5,391 (5,383 in BIST_CYCLES on the final netlist) | R12, `make check-bist` |
+| Bench on the RTL | all pass | 16 of 16 items | R12 |
+| Bench on the synthesized and the final netlist | all pass | 24 of 24 items | R12 |
+| No control output unknown after reset (Icarus, four-state) | all known | passes on the final netlist (30,507 checks) | R12, `make check-reset-x` |
+| Mutants caught (sign-off) | 26 of 30, and 14 of 20 in control | 96.7% (29 of 30) and 100% in control | R12 |
+| Line and branch coverage | 90% | pass: lines 100%, branches 99.8% | R12 |
+| Setup WNS at SS, func and bist, extracted, 5% OCV | not negative | +18.8 ps (`m_axi_arready` to `u_host_read.ar_line_q[40]`); +2.6 ps on the detailed route before the ECO stage's 21 threshold swaps (R11: -19.0 ps) | R12 |
+| Hold WNS, every mode | not negative | +3.4 ps at FF, +5.9 ps at TT, +10.5 ps at SS (R11: -3.0 ps at FF) | R12 |
+| Shift mode setup | not negative | +4.70 ns at SS | R12 |
+| Port registers within 5% of the mean clock arrival | 50 ps at 1 GHz | 26.2 ps at SS and 23.0 ps at FF on `clk_core` (R11: 31.9 ps at SS), 31.0 ps at SS on `clk_ctrl` (limit 100 ps) | R12 |
+| Clock pin slew | 60 ps at TT | 34.0 ps, worst `u_host_read.capture_1_q[218]`, 0 of 10,723 clock pins over (R11: 93.9 ps on 31 pins) | R12 |
+| Slew and capacitance | Liberty limits | 0 pins over at SS, TT and FF; worst slew 299.2 ps at SS against 320 (R11: 31 pins over, 345.9 ps) | R12 |
+| Static IR drop per rail | at most 3% | 1.87% (13.1 mV) | R12 |
+| Power on the workload | none set | 138.8 mW (macros estimated) | R12 |
+| Outline | 2:1, long side south, 54% | die 291.06 x 146.61 um (42,672 um2), core 288.90 x 144.45 um, goals pass | R12 |
+| Cells | about 50,000 planned | 55,856 synthesized, 64,280 in the final database | R12 |
+| South pins in the middle half, M5 and M7 | as stated | 555 pins within x 72.77 to 218.29 um | R12, `make check-targets` |
+| Routing layers | signals M1 to M7, M8 and M9 power | signals on M2 to M7, 715,363 um | R12 |
+| Scan chains | 16, lengths within 3% | 16 chains of 669 and 670 flops; the shift simulation passes (11,744 bits) | R12, `make check-scan-shift` |
+| DRC, LVS, routing | clean | pass, no router violation; the DRC deck ran on 90 of the die's 450 windows, as the sign-off command does for a die of this size, and the routing check reads every wire | R12 |
+| ECO round checked against the route | no marker, no clock wire changed | pass: threshold swaps only, no net rerouted, 0 of 693 clock nets changed | R12 |
+| LEF abstract and pin order against the final DEF | agree | pass | R12, `make handoff`, `make check-lef`, `make check-pin-order` |
+| BIST on the final netlist | pass, signatures as specified | pass: both runs (pin and register), fail map 0, 5,383 cycles in BIST_CYCLES | R12, `make check-bist` |
+| Collar path on the final netlist | one mux level, no BIST gate on read data | pass: 2,042 inputs with at most one collar level, 1,664 read-data outputs with no BIST gate | R12, `make check-collar` |
+| Macro clock pins within their registers' arrivals | as planned | pass at SS and FF | R12, `make check-targets` |
+| clk_ctrl mean within clk_core's registers | both corners | +4.9 ps at SS, -18.9 ps at FF, inside | R12, `make check-targets` |
+| SLVT share | at most 28% | 1.52% (975 of 64,280 cells) | R12, `make check-targets` |
+| Hold buffers | none set | 5,216 added by the stages (746 placement, 3,959 tree, 511 global route; R11: 4,027) | R12 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R11's synthesis to placement ran at commit 7f7704b, its tree stage at 666e9bd and every later stage, sign-off and the own checks at 0dee5d1; the stage scripts are the same at those commits where a stage ran earlier, and the build's content stamps show it. `make signoff ECO=0` repeats that build, since the ECO stage's route does not close on R11. The hand-off views and the integration notes' tables come from R11.
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R12's synthesis to placement are R11's (commit 7f7704b), its tree stage ran at cb5e964, its global and detailed route at 2adecf7, and its ECO stage, final stage, sign-off and own checks at 5dbc206; the stage scripts are the same at those commits where a stage ran earlier, and the build's content stamps show it, except that the tree stage's script at 5dbc206 and later differs from cb5e964 in one comment. `make signoff` repeats that build. The hand-off views and the integration notes' tables come from R12. R11's ECO route and clock slew misses needed no patch of their own: no ECO or metal-change script for R11 was written, and R11's figures stand in its run record.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
