@@ -1,7 +1,7 @@
 R12: R11's four sign-off misses mended in the flow
 ===================================================
 
-Run R12 lays out the same RTL as run R11 (commit 42be8aa's repairs) with the flow mended where R11's four sign-off misses arose: setup at SS, hold at FF, slew at SS and clock pin slew at TT. Synthesis to placement are R11's (commit 7f7704b; the scripts up to placement are unchanged, and the content stamps kept their databases), the tree stage ran at cb5e964, global and detailed route at 2adecf7, and the ECO stage, the final stage, sign-off and the own checks at 5dbc206, at 8 threads. A first global-route stage and a first ECO stage stopped and are listed under Attempts. The tree stage's script differs at 5dbc206 and later from cb5e964 in one comment only.
+Run R12 lays out the same RTL as run R11 (commit 42be8aa's repairs) with the flow mended where R11's four sign-off misses arose: setup at SS, hold at FF, slew at SS and clock pin slew at TT. Synthesis to placement are R11's (commit 7f7704b; the scripts up to placement are unchanged, and the content stamps kept their databases), the tree stage ran at cb5e964, global and detailed route at 2adecf7, and the ECO stage, the final stage, sign-off and the own checks at 5dbc206, at 8 threads. A first global-route stage and a first ECO stage stopped and are listed under Attempts. The tree stage's script differs at 11498e8 and later from cb5e964 in one comment only.
 
 Causes read on R11
 ------------------
