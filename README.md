@@ -6,7 +6,7 @@ Wickerel-PTW is the page walker and two-level walk cache of a 400G RDMA NIC. It 
 
 The picture shows the final layout of run R12 (the ECO stage's database), fill left out: the walk-cache row along the north edge, the context pair in the west-centre, the walk-table and waiter-list register files in the centre, the completion buffers in the south-east corner, the hub's pins in the middle of the south edge, and the clock and reset pins at the south end of the west edge. runs/ptw_r11.png shows run R11 (its detailed route), runs/ptw_r9.png run R9, runs/ptw_r8.png run R8 (release 1.2), runs/ptw_r7.png run R7 (release 1.1), runs/ptw_r6.png and runs/ptw_routed.png run R6, and runs/ptw_release.png release 1.0 (run R4).
 
-**Run R12 is signed off: `signoff run` printed `SIGNOFF PASS ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks pass on its final netlist and database.** Release 1.2 (run R8) is the latest release; R12 is not a release, and `signoff run --release` was not run on it. Run R12 (runs/r12_four_misses.rst) lays out the current RTL, with the four repairs of run B7 (a LOAD record that only the control side's own LOAD sets, `bist_start` edges held while a command runs, stray beats counted through the walk clear after the memory test, and `bist_done` and `bist_fail` launched from `clk_ctrl` flops), with the flow mended where run R11 missed four sign-off items. The tree stage moves a builder buffer that stands more than 10 um from the registers it clocks to their centre (R11's `clk_ctrl` tree had four leaves 75 to 100 um from their registers, whose clock pins read 93.9 ps at TT against 60); the port-register trims take a register only to a leaf within 20 um; the global-route stage repairs the nets in the band under the completion-buffer pair with a 45% slew margin (R11's net8766 read 1.39 times its global-route slew once extracted); the ECO check releases held nets where a keep-out would block a routed pin (R11's ECO route failed on such keep-outs); and an ECO round of threshold swaps alone is spliced without a route. On R12's extracted route setup reads +2.6 ps at SS and hold +3.4 ps at FF before the ECO stage, whose 21 threshold swaps take setup to +18.8 ps at sign-off; clock pin slew reads 34.0 ps at TT, and no pin is over its slew limit. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were.
+**Run R12 is signed off: `signoff run` printed `SIGNOFF PASS ptw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, and the project's own checks pass on its final netlist and database.** Release 1.2 (run R8) is the latest release; R12 is not a release, and `signoff run --release` was not run on it. Run R12 (runs/r12_four_misses.rst) lays out the current RTL, with the four repairs of run B7 (a LOAD record that only the control side's own LOAD sets, `bist_start` edges held while a command runs, stray beats counted through the walk clear after the memory test, and `bist_done` and `bist_fail` launched from `clk_ctrl` flops). Sign-off reads setup +18.8 ps at SS and hold +3.4 ps at FF in every mode, no pin over its slew or capacitance limit, and clock pin slew 34.0 ps at TT. Releases 1.2 (run R8, commit b7845a0), 1.1 (run R7, commit d0df650) and 1.0 (run R4, commit 45aa553) stay as they were.
 
 ## Targets and measured results
 
