@@ -616,7 +616,7 @@ Inside the block, the command crosses to the core by a level request and an ackn
 Memory test
 -----------
 
-The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid background and once with a checkerboard. For background ``D0`` and its inverse ``D1``, the elements are: ascending write ``D0``; ascending read ``D0``, write ``D1``; ascending read ``D1``, write ``D0``; descending read ``D0``, write ``D1``; descending read ``D1``, write ``D0``; ascending read ``D0``. Each read and each write takes one cycle. All macros step through addresses 0 to 255 together, and a macro with fewer words takes part only at its own addresses. The solid background ``D0`` is all zeros. The checkerboard ``D0`` has bit ``b`` of the word at address ``a`` equal to ``b[0] XOR a[0]``. The march takes 5,120 cycles. A run started on an idle block, with the sweep after it, takes under 5,500 cycles. On a busy block the quiesce before the march adds the time to answer every accepted miss. Misses joined to a walk that ends while the command waits walk again on their own, so a burst of misses to one cold span lengthens the quiesce. With 120 misses joined to one cold walk in a four-level 4 KB region with nothing cached, at the testbench's 192-cycle host latency, the quiesce takes about 3,300 cycles and ``bist_done`` rises about 8,640 cycles after the ``CMD`` write, within the 20,000 allowed for the whole run.
+The BIST runs March C- on all 22 macros at once at 1.0 GHz, once with a solid background and once with a checkerboard. For background ``D0`` and its inverse ``D1``, the elements are: ascending write ``D0``; ascending read ``D0``, write ``D1``; ascending read ``D1``, write ``D0``; descending read ``D0``, write ``D1``; descending read ``D1``, write ``D0``; ascending read ``D0``. Each read and each write takes one cycle. All macros step through addresses 0 to 255 together, and a macro with fewer words takes part only at its own addresses. The solid background ``D0`` is all zeros. The checkerboard ``D0`` has bit ``b`` of the word at address ``a`` equal to ``b[0] XOR a[0]``. The march takes 5,120 cycles. A run started on an idle block, with the sweep after it, takes under 5,500 cycles. On a busy block the quiesce before the march adds the time to answer every accepted miss. Misses joined to a walk that ends while the command waits walk again on their own, so a burst of misses to one cold span lengthens the quiesce. With 120 misses joined to one cold walk in a four-level 4 KB region with nothing cached, at the testbench's 192-cycle host latency, the quiesce takes about 3,300 cycles at 64 walks and about 4,000 at 56, and ``bist_done`` rises about 8,640 or 9,400 cycles after the ``CMD`` write, within the 20,000 allowed for the whole run.
 
 Each macro has a fail bit, set by any read that differs from the expected word, and a 32-bit signature. The signature starts at 0 and takes every read word of the run in order. A word of ``n`` 32-bit slices enters as ``n`` symbols in the read's cycle, highest slice first: for ``s`` from ``n - 1`` down to 0, ``sig = {sig[30:0], 0} XOR (sig[31] ? 0x0040_0007 : 0) XOR word[32s+31:32s]``. This is a one-stage multiple-input signature register over GF(2^32) with the primitive polynomial x^32 + x^22 + x^2 + x + 1, as in "On the Use of an Algebraic Signature Analyzer for Mixed-Signal Systems Testing", section 2, and its aliasing is about 2^-32. Entering the slices one by one, rather than XORing them first, keeps the equal slices of the test words from cancelling, so a good wide macro does not share its signature with one that reads all zeros.
 

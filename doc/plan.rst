@@ -520,7 +520,7 @@ BIST length
 
 March C- has ten operations per address (w0, r0 w1, r1 w0, r0 w1, r1 w0, r0). All 22 macros step through 256 addresses together, once for each of two backgrounds, so the march takes 2 x 10 x 256 = 5,120 cycles. The init sweep adds 256, for 5,376.
 
-``BIST_CYCLES`` also counts the quiesce, which waits until every accepted miss has been answered. A cold walk in a four-level region with 4 KB pages (the context, then levels 4 to 1, level 1 being the leaf) is five host reads in a row, about 5 x 203 = 1,015 cycles at the testbench's host latency. Walks that end while BIST waits do not fill, so every miss joined to one walks again on its own, and a burst to one cold span ahead of the command can make the quiesce about three times as long. The testbench's bist test writes BIST right behind 120 misses joined to one cold walk of a four-level 4 KB region with nothing cached. There the quiesce takes 3,258 cycles and the whole run 8,634 (``BIST_CYCLES``), against the 20,000 allowed. From an idle block the run is near 5,400. The testbench reports ``bist_cycles``.
+``BIST_CYCLES`` also counts the quiesce, which waits until every accepted miss has been answered. A cold walk in a four-level region with 4 KB pages (the context, then levels 4 to 1, level 1 being the leaf) is five host reads in a row, about 5 x 203 = 1,015 cycles at the testbench's host latency. Walks that end while BIST waits do not fill, so every miss joined to one walks again on its own, and a burst to one cold span ahead of the command can make the quiesce three to four times as long. The testbench's bist test writes BIST right behind 120 misses joined to one cold walk of a four-level 4 KB region with nothing cached. There the quiesce takes 3,258 cycles and the whole run 8,634 (``BIST_CYCLES``), against the 20,000 allowed. From an idle block the run is near 5,400. The testbench reports ``bist_cycles``.
 
 Scan chains
 ~~~~~~~~~~~
