@@ -1,7 +1,7 @@
 R12: R11's four sign-off misses mended in the flow
 ===================================================
 
-Run R12 lays out the same RTL as run R11 (commit 42be8aa's repairs) with the flow mended where R11's four sign-off misses arose: setup at SS, hold at FF, slew at SS and clock pin slew at TT. Synthesis to placement are R11's (commit 7f7704b; the scripts up to placement are unchanged, and the content stamps kept their databases), the tree stage ran at cb5e964, global and detailed route at 2adecf7, and the ECO stage, the final stage, sign-off and the own checks at 5dbc206, at 8 threads. A first global-route stage and a first ECO stage stopped and are listed under Attempts. The tree stage's script differs at 11498e8 and later from cb5e964 in one comment only.
+Run R12 lays out the same RTL as run R11 (commit 42be8aa's repairs) with the flow mended where R11's four sign-off misses arose: setup at SS, hold at FF, slew at SS and clock pin slew at TT. Synthesis to placement are R11's (commit 7f7704b; the scripts up to placement are unchanged, and the content stamps kept their databases), the tree stage ran at 373b080, global and detailed route at 2adecf7, and the ECO stage, the final stage, sign-off and the own checks at 5dbc206, at 8 threads. A first global-route stage and a first ECO stage stopped and are listed under Attempts. The tree stage's script differs at 11498e8 and later from 373b080 in one comment only.
 
 Causes read on R11
 ------------------
@@ -11,7 +11,7 @@ Each figure was read on R11's databases or sign-off parasitics in a scratch sess
 * Clock pin slew (93.9 ps at TT on 31 pins). All 31 pins but two hang on four ``clk_ctrl`` leaves (``clkbuf_4_12`` to ``clkbuf_4_15__f_clk_ctrl``) that stood at (125, 34) um, while their 29 registers (27 of the ``s_axil_rdata`` flops and two scan lock-ups) stand round (203, 56) um: 75 to 100 um of leaf wire. The builder made ``clk_ctrl`` (177 registers, a sink region 207 um wide) an H-tree with no sink clusters (``Leaf buffers 0``); why it placed those buffers so far from the registers they clock was not read in its code. The other two pins were ``beat_data_q[252]`` and ``[253]`` (74.6 ps), which the global-route stage's trim had moved to ``clkbuf_leaf_313``, 28 um away, since the leaf 6 um away was full at 22 registers. R11's macro clock pins read up to 86.8 ps at TT; sign-off's clock pin count (10,723) leaves the 24 macro pins out.
 * Slew at SS (31 pins, 345.9 ps). Every pin is on ``net8766``, a repair buffer's net (``place8766``, BUFx10) from ``u_walk_engine.d_word[0]`` to 55 gates under both completion-buffer macros, in the band under the pair. A global route of R11's global-route database read 248.2 ps there, inside the stage's 20% margin; extracted it read 345.9 ps, 1.39 times.
 * ECO route (3 router violations). Of the four markers on the first try's spliced database, two lay by pins of ``net8766``'s gates (``_65364_``, ``_65407_``). The keep-outs put there blocked those pins' access, and the next two tries shorted against them (``srcs: obstruction: net:net8766``).
-* Setup (-19.0 ps) and hold (-3.0 ps at FF): the ECO stage's swaps and hold buffers met both on R11 (+9.6 ps), so both follow from the ECO route.
+* Setup (-19.0 ps) and hold (-3.0 ps at FF): the ECO stage's swaps and hold buffers met both on R11 (+9.6 ps), so both stood only because its route did not close.
 
 Mends
 -----

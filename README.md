@@ -10,7 +10,7 @@ The picture shows the final layout of run R12 (the ECO stage's database), fill l
 
 ## Targets and measured results
 
-Every figure below is from run R12 (synthesis to placement at commit 7f7704b, R11's databases, which the content stamps kept; tree stage at cb5e964; global and detailed route at 2adecf7; the ECO stage, the final stage, sign-off and the own checks at 5dbc206) unless the row names another run.
+Every figure below is from run R12 (synthesis to placement at commit 7f7704b, R11's databases, which the content stamps kept; tree stage at 373b080; global and detailed route at 2adecf7; the ECO stage, the final stage, sign-off and the own checks at 5dbc206) unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Every figure below is from run R12 (synthesis to placement at commit 7f7704b, R1
 | SLVT share | at most 28% | 1.52% (975 of 64,280 cells) | R12, `make check-targets` |
 | Hold buffers | none set | 5,216 added by the stages (746 placement, 3,959 tree, 511 global route; R11: 4,027) | R12 |
 
-All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R12's synthesis to placement are R11's (commit 7f7704b), its tree stage ran at cb5e964, its global and detailed route at 2adecf7, and its ECO stage, final stage, sign-off and own checks at 5dbc206; the stage scripts are the same at those commits where a stage ran earlier, and the build's content stamps show it, except that the tree stage's script at 11498e8 and later differs from cb5e964 in one comment. `make signoff` from an empty build folder repeats that build. The hand-off views and the integration notes' tables come from R12. R11's ECO route and clock slew misses needed no patch of their own: no ECO or metal-change script for R11 was written, and R11's figures stand in its run record.
+All timing and power that involves a macro rests on the SRAMs' typical-only views with a 10% derate, so those figures are estimates. R12's synthesis to placement are R11's (commit 7f7704b), its tree stage ran at 373b080, its global and detailed route at 2adecf7, and its ECO stage, final stage, sign-off and own checks at 5dbc206; the stage scripts are the same at those commits where a stage ran earlier, and the build's content stamps show it, except that the tree stage's script at 11498e8 and later differs from 373b080 in one comment. `make signoff` from an empty build folder repeats that build. The hand-off views and the integration notes' tables come from R12. R11's ECO route and clock slew misses needed no patch of their own: no ECO or metal-change script for R11 was written, and R11's figures stand in its run record.
 
 Sign-off reports five checks as not applicable, each with its own reason:
 
